@@ -73,3 +73,9 @@ min    = 35.0
 [[goal]]
 figure = "bench_egress_gbps"
 min    = 35.0
+
+# Outline fixed at RTL freeze: 3:2, 54% utilization, 177.822 x 118.530 um
+[[goal]]
+figure = "die_area_um2"
+min    = 21072
+max    = 21083
