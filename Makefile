@@ -218,6 +218,42 @@ $(IR_DIR)/ir_drop.txt: $(IR_LAYOUT) $(IR_POWER) $(IR_BUMPS) $(IR_LIMITS) $(MACRO
 ir-maps: $(IR_DIR)/ir_drop.txt
 
 # ------------------------------------------------------------
+# Reports of the final layout
+# ------------------------------------------------------------
+# Each is first seen to fail on its bad cases in tests/cases.
+.PHONY: cell-breakdown clock-gating
+
+# Routed instances by origin, against the synthesized netlist
+BREAKDOWN       = $(PYTHON) scripts/cell_breakdown.py
+BREAKDOWN_BAD   := tests/cases/cell_breakdown_bad
+
+cell-breakdown: $(FINAL_DEF) $(SYNTH_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@for case in bad:'falls in no class' truncated:'no COMPONENTS section'; do \
+	  layout=tests/cases/cell_breakdown_$${case%%:*}.def; \
+	  if $(BREAKDOWN) --def $$layout --synth $(BREAKDOWN_BAD).v > $(CHECK_DIR)/cell_breakdown_bad.txt; then \
+	    echo "the cell breakdown passed its bad case $$layout"; exit 1; fi; \
+	  grep -q "FAIL.*$${case#*:}" $(CHECK_DIR)/cell_breakdown_bad.txt || { echo "the cell breakdown missed '$${case#*:}' in $$layout"; exit 1; }; \
+	  echo "cell breakdown fails its bad case: $$(tail -1 $(CHECK_DIR)/cell_breakdown_bad.txt)"; \
+	done
+	$(BREAKDOWN) --def $(FINAL_DEF) --synth $(SYNTH_NETLIST) --out $(CHECK_DIR)/cell_breakdown.tsv | tee $(CHECK_DIR)/cell_breakdown.txt
+
+# Flops behind clock gates by unit, traced through the routed netlist
+GATING_CHECK    = $(PYTHON) scripts/clock_gating.py $(addprefix --lef ,$(SCAN_LEFS)) \
+                  --rtl-top rtl/$(TOP).sv --clock clk_core --clock hclk
+
+clock-gating: $(FINAL_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@if $(GATING_CHECK) tests/cases/clock_gating_bad.v > $(CHECK_DIR)/clock_gating_bad.txt; then \
+	  echo "the clock gating report passed its bad case"; exit 1; fi
+	@for fault in 'clock from' 'undriven clock net' 'falling edge' 'which is no clock'; do \
+	  grep -q "FAIL.*$$fault" $(CHECK_DIR)/clock_gating_bad.txt || { echo "the clock gating report missed '$$fault' in its bad case"; exit 1; }; \
+	done
+	@echo "clock gating report fails its bad case: $$(tail -1 $(CHECK_DIR)/clock_gating_bad.txt)"
+	$(GATING_CHECK) $(FINAL_NETLIST) --out $(CHECK_DIR)/clock_gating.tsv --ungated $(CHECK_DIR)/clock_gating_ungated.tsv \
+	  | tee $(CHECK_DIR)/clock_gating.txt
+
+# ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
 # Each step runs in order; the first that fails ends the run.
@@ -242,11 +278,17 @@ clean:
 # ------------------------------------------------------------
 # Committed pictures
 # ------------------------------------------------------------
-# The routed layout and the IR maps, shrunk for runs/
+# The routed layout drawn from the final DEF, and the IR maps shrunk
 .PHONY: run-pictures
 
-run-pictures: $(FINAL_PICTURE) $(IR_DIR)/ir_drop.txt
-	convert $(FINAL_PICTURE) -resize 640x -colors 8 runs/$(TOP)_final.png
+RUN_PICTURE    := runs/$(TOP)_final.png
+
+$(RUN_PICTURE): $(FINAL_DEF) $(BUMP_SOURCES) flow/settings.tcl scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(SCAN_LEFS)) \
+	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --out $@.part
+	mv $@.part $@
+
+run-pictures: $(RUN_PICTURE) $(IR_DIR)/ir_drop.txt
 	for rail in VDD VSS; do \
 	  convert $(IR_DIR)/$(TOP)_$${rail}_ir.png -resize 480x -colors 32 runs/$(TOP)_$${rail}_ir.png; \
 	done
