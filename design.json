@@ -67,9 +67,9 @@
       "+test=errors",
       "+test=registers",
       "+test=allocation",
-      "+test=core_reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=core_reset,core_reset_handshake +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ahb_reset",
-      "+test=both_resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+      "+test=both_resets,both_resets_handshake +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
     ]
   },
   "spec": "doc/spec.rst",

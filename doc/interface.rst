@@ -381,6 +381,43 @@ The mesh and link partners are in the core reset domain and are reset with
 ``rst_core_n``, so a burst or a line cut short by a core reset is discarded on
 both sides.
 
+A register transfer that meets a reset of the minimum length ends as the next
+table gives. The table counts hclk edges from the edge that ends the
+transfer's address phase (edge 0). For a core reset alone the time is that of
+the fall of ``rst_core_n``. For both resets together it is the first edge at
+which ``hresetn`` is sampled low, and ``rst_core_n`` falls in the hclk cycle
+before that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Reset asserted
+     - Response of the transfer
+     - Registers after the reset
+   * - core, before edge 1
+     - ERROR
+     - every register at its reset value
+   * - core, from edge 1 until ``ahb_hreadyout`` rises to end the data phase
+     - ERROR or OKAY. OKAY is given only when the core had finished the
+       transfer before the reset, and a read with OKAY returns the value that
+       the register held before the reset.
+     - every register at its reset value, also after a write with OKAY
+   * - core, after ``ahb_hreadyout`` has risen
+     - OKAY, as without the reset
+     - every register at its reset value
+   * - both, at or before the edge that ends the data phase
+     - none, because the AHB reset ends the transfer
+     - every register at its reset value
+   * - both, after the edge that ends the data phase
+     - OKAY, as without the resets
+     - every register at its reset value
+
+In every case a response, where the transfer gets one, comes no later than the
+16th cycle of its data phase. A write is never applied after the reset, and
+later transfers behave as the first table of this section gives. The AHB reset
+alone is covered in section 7.
+
 7 Where requests meet
 =====================
 
@@ -451,17 +488,17 @@ resource, or states that their order is free.
        The mesh and link partners are reset too, so beat 0 of a line without
        its beat 1 is discarded by the partner.
    * - core reset during an AHB transfer
-     - The transfer completes with ERROR, or with OKAY when the core had
+     - The transfer completes with ERROR, or with OKAY only when the core had
        finished it first. Either way every register holds its reset value
-       after the reset.
+       after the reset. Section 6 gives the outcome by the time of the reset.
    * - AHB reset during a register write
      - The write is applied completely or not at all, so the register holds
        either its old or its new value. Other registers do not change.
    * - AHB reset during a read
      - The read has no effect on any register.
    * - both resets together
-     - Each side is cleared as above, and the first accesses after release
-       behave as in section 6.
+     - Each side is cleared as above. A transfer in progress ends as section 6
+       gives, and the first accesses after release behave as in section 6.
    * - back-to-back AHB transfers
      - A transfer whose address phase ends the data phase of the one ahead is
        taken and completes normally after it. An IDLE transfer between them

@@ -397,6 +397,11 @@ package omb_ref_model;
     int              credits_previous;
     int              timeout_change_cycle;
 
+    // Writable registers as they stood when the latest core reset was asserted
+    bit [31:0]       reg_before_reset [bit [11:0]];
+    bit [31:0]       alternative_before_reset [bit [11:0]];
+    bit              ambiguous_before_reset [bit [11:0]];
+
     // Core reset times
     bit              core_in_reset;
     bit              core_reset_seen;
@@ -452,6 +457,9 @@ package omb_ref_model;
 
     // The mesh and link partners share the core reset, so every open write is dropped with it.
     function void core_reset_assert(real now_ns);
+      reg_before_reset         = reg_value;
+      alternative_before_reset = reg_alternative;
+      ambiguous_before_reset   = reg_ambiguous;
       clear_all();
       core_in_reset   = 1;
       core_reset_seen = 1;
@@ -569,8 +577,18 @@ package omb_ref_model;
       reg_ambiguous[address]   = 1;
     endfunction
 
-    function void reg_read_check(bit [11:0] address, bit [31:0] data);
+    // A read that started before the latest core reset and still got OKAY was done by the core before the
+    // reset, so it returns the value of that time.
+    function void reg_read_check(bit [11:0] address, bit [31:0] data, real start_ns);
       if (!register_writable(address)) return;
+      if (core_reset_seen && start_ns < core_assert_ns) begin
+        if (data != reg_before_reset[address] &&
+            !(ambiguous_before_reset[address] && data == alternative_before_reset[address])) begin
+          fail($sformatf("register 0x%03h reads 0x%08h across a core reset, expected 0x%08h from before it",
+                         address, data, reg_before_reset[address]));
+        end
+        return;
+      end
       if (reg_ambiguous[address]) begin
         if (data == reg_value[address]) begin
           reg_ambiguous[address] = 0;

@@ -196,7 +196,7 @@ module omb_ahb_master (
     if (transfer.write) begin
       model.reg_write_done(transfer.address, transfer.wdata, error);
     end else if (!error) begin
-      model.reg_read_check(transfer.address, data);
+      model.reg_read_check(transfer.address, data, transfer.start_ns);
     end
   endfunction
 

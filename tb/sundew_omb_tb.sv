@@ -179,6 +179,7 @@ module sundew_omb_tb;
   omb_model  model;
   omb_random random;
   int        edges;
+  real       edge_ns;
   int        ahb_reset_cycles;
   bit        run_finished;
 
@@ -209,6 +210,11 @@ module sundew_omb_tb;
     end
   end
 
+  // rst_core_n starts high, so that its assertion at the start of a run is a falling edge. From a random
+  // start it may already be 0, and the synchronizer would then clear only at the first clk_core edge,
+  // after the RTL assertions have sampled its random state.
+  initial rst_core_n = 1;
+
   initial begin
     hclk = 0;
     #0.3;
@@ -221,10 +227,12 @@ module sundew_omb_tb;
   end
 
   initial begin
-    edges = 0;
+    edges   = 0;
+    edge_ns = 0.0;
     forever begin
       @(posedge clk_core);
       edges++;
+      edge_ns = $realtime;
       #(period_ns * 0.75);
       if (model != null) begin
         u_link.tick(edges + 1);
@@ -1787,6 +1795,318 @@ module sundew_omb_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Register handshake under resets
+  // ------------------------------------------------------------
+  // Minimum lengths of the specification: each reset covers 12 clk_core and 4 hclk cycles.
+  function automatic int core_reset_minimum();
+    int count;
+    count = 12;
+    while (real'(count) * period_ns < 4.0 * HCLK_PERIOD_NS) count++;
+    return count;
+  endfunction
+
+  function automatic int ahb_reset_minimum();
+    int count;
+    count = 4;
+    while (real'(count) * HCLK_PERIOD_NS < 12.0 * period_ns) count++;
+    return count;
+  endfunction
+
+  localparam int WRITABLE = 82;
+
+  // Index 0 and 1 are CREDITS and GATHER_TIMEOUT, then the five fields of each region.
+  function automatic bit [11:0] writable_register(int index);
+    if (index == 0) return REG_CREDITS;
+    if (index == 1) return REG_TIMEOUT;
+    return REG_REGION + 12'(32 * ((index - 2) / 5) + 4 * ((index - 2) % 5));
+  endfunction
+
+  function automatic bit [31:0] reset_value(bit [11:0] address);
+    if (address == REG_CREDITS) return 32'(CREDITS_RESET);
+    if (address == REG_TIMEOUT) return 32'(TIMEOUT_RESET);
+    if (address == REG_STATUS) return 32'h0001_0000;
+    return 0;
+  endfunction
+
+  // A random register value that differs from both values given
+  function automatic bit [31:0] fresh_value(bit [11:0] address, bit [31:0] other_a, bit [31:0] other_b);
+    bit [31:0] value;
+    do begin
+      value = 32'(random.next()) & register_mask(address);
+    end while (value == other_a || value == other_b);
+    return value;
+  endfunction
+
+  // Waits at rising hclk edges until the next one lies between `low` and `low` + 0.25 of a clk_core cycle
+  // after a clk_core edge. The hclk edges take only four phases of clk_core, a quarter cycle apart, so one
+  // edge in four qualifies, and every case of a sweep meets the same phase between the clocks.
+  task automatic align_to_core_phase(real low);
+    real offset;
+    for (int n = 0; n < 8; n++) begin
+      @(posedge hclk);
+      offset = $realtime + HCLK_PERIOD_NS - edge_ns;
+      while (offset >= period_ns) offset -= period_ns;
+      if (offset >= low * period_ns && offset < (low + 0.25) * period_ns) return;
+    end
+    fail($sformatf("no hclk edge at phase %0.3f of clk_core within 8 hclk cycles", low));
+  endtask
+
+  // Pushes the transfer so that its address phase ends at the next rising hclk edge, and returns that time.
+  // The 6 hclk cycles before it let the handshake of the transfer ahead return to idle, so that the request
+  // rises in the first data-phase cycle.
+  task automatic start_aligned(omb_ahb_transfer transfer, real low, output real address_ns);
+    repeat (6) @(posedge hclk);
+    align_to_core_phase(low);
+    u_ahb.push(transfer);
+    address_ns = $realtime + HCLK_PERIOD_NS;
+  endtask
+
+  task automatic check_started(omb_ahb_transfer transfer, real address_ns, string what);
+    real error_ns;
+    error_ns = transfer.start_ns + 0.25 * HCLK_PERIOD_NS - address_ns;
+    if (error_ns > 0.01 || error_ns < -0.01) begin
+      fail($sformatf("%s: address phase at %0.3f ns, not at the aligned edge %0.3f ns", what,
+                     transfer.start_ns + 0.25 * HCLK_PERIOD_NS, address_ns));
+    end
+  endtask
+
+  // Random values in CREDITS, GATHER_TIMEOUT and the target, none of them its reset value
+  task automatic set_start_values(bit [11:0] target, bit [31:0] target_value);
+    if (target != REG_CREDITS) reg_write(REG_CREDITS, fresh_value(REG_CREDITS, CREDITS_RESET, CREDITS_RESET));
+    if (target != REG_TIMEOUT) reg_write(REG_TIMEOUT, fresh_value(REG_TIMEOUT, TIMEOUT_RESET, TIMEOUT_RESET));
+    reg_write(target, target_value);
+  endtask
+
+  // After a core reset: the target, the control registers, STATUS and one region block at their reset values
+  task automatic expect_reset_sample(bit [11:0] target, int block, string what);
+    expect_register(target, reset_value(target), what);
+    expect_register(REG_CREDITS, reset_value(REG_CREDITS), what);
+    expect_register(REG_TIMEOUT, reset_value(REG_TIMEOUT), what);
+    expect_register(REG_STATUS, reset_value(REG_STATUS), what);
+    for (int field = 0; field < 5; field++) begin
+      expect_register(REG_REGION + 12'(32 * block + 4 * field), 0, what);
+    end
+  endtask
+
+  task automatic expect_reset_map(string what);
+    expect_register(REG_STATUS, reset_value(REG_STATUS), what);
+    for (bit [11:0] address = REG_AW_COUNT; address <= REG_TIMEOUT_COUNT; address += 4) begin
+      expect_register(address, 0, what);
+    end
+    for (int index = 0; index < WRITABLE; index++) begin
+      expect_register(writable_register(index), reset_value(writable_register(index)), what);
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Test: core reset in each clk_core cycle of the register handshake
+  // ------------------------------------------------------------
+  // rst_core_n falls a quarter cycle after the k-th clk_core edge that follows the address phase, from
+  // before the request rises to after the acknowledge has fallen and the hclk side has seen it fall. Each
+  // sweep is made for a write and for a read, at two phases between the clocks.
+  task automatic test_core_reset_handshake();
+    omb_ahb_transfer transfer;
+    int              core_cycles;
+    int              span;
+    int              errors;
+    int              okays;
+    int              longest;
+    string           pattern;
+    bit [11:0]       target;
+    bit [31:0]       old_value;
+    bit [31:0]       new_value;
+    real             phase;
+    real             address_ns;
+    real             reset_ns;
+    bit              write;
+    string           kind;
+    string           what;
+
+    core_cycles = core_reset_minimum();
+    for (int round = 0; round < 4; round++) begin
+      write = round % 2 == 0;
+      kind  = write ? "write" : "read";
+      phase = round < 2 ? 0.375 : 0.625;
+
+      // clk_core edges from the address phase to the response when nothing disturbs the transfer
+      transfer = new(write, REG_TIMEOUT, 32'h5A);
+      start_aligned(transfer, phase, address_ns);
+      while ($realtime < address_ns) @(posedge clk_core);
+      span = 0;
+      while (!transfer.done) begin
+        @(posedge clk_core);
+        span++;
+      end
+
+      errors  = 0;
+      okays   = 0;
+      longest = 0;
+      pattern = "";
+      for (int k = 0; k <= span + 8; k++) begin
+        what      = $sformatf("core reset %0d clk_core edges into a register %s at phase %0.3f", k, kind, phase);
+        target    = writable_register(random.below(WRITABLE));
+        old_value = fresh_value(target, reset_value(target), reset_value(target));
+        new_value = fresh_value(target, reset_value(target), old_value);
+        set_start_values(target, old_value);
+
+        transfer = new(write, target, new_value);
+        start_aligned(transfer, phase, address_ns);
+        fork
+          begin
+            while ($realtime < address_ns) @(posedge clk_core);
+            repeat (k) @(posedge clk_core);
+            #(period_ns * 0.25);
+            reset_ns = $realtime;
+            assert_core_reset();
+            repeat (core_cycles) @(posedge clk_core);
+            #(period_ns * 0.25);
+            release_core_reset();
+          end
+          wait_transfer(transfer);
+        join
+
+        // A response in time, ERROR before the request can leave hclk, OKAY once it has been given, and a
+        // read that gets OKAY returns the value from before the reset
+        check_started(transfer, address_ns, what);
+        if (!transfer.done || transfer.aborted) begin
+          fail($sformatf("%s: no AHB response", what));
+        end else if (transfer.wait_states > AHB_WAIT_LIMIT) begin
+          fail($sformatf("%s: response in data-phase cycle %0d", what, transfer.wait_states + 1));
+        end
+        if (!transfer.error && reset_ns < address_ns + HCLK_PERIOD_NS) begin
+          fail($sformatf("%s: OKAY although rst_core_n fell before the first data-phase edge", what));
+        end
+        if (transfer.error && reset_ns > transfer.end_ns - 0.75 * HCLK_PERIOD_NS) begin
+          fail($sformatf("%s: ERROR although the response had started before rst_core_n fell", what));
+        end
+        if (!write && !transfer.error && transfer.rdata != old_value) begin
+          fail($sformatf("%s: read OKAY with 0x%08h, expected the value before the reset 0x%08h", what,
+                         transfer.rdata, old_value));
+        end
+        if (transfer.wait_states + 1 > longest) longest = transfer.wait_states + 1;
+        if (transfer.error) begin
+          errors++;
+          pattern = {pattern, "E"};
+        end else begin
+          okays++;
+          pattern = {pattern, "O"};
+        end
+
+        // Every register at its reset value, the target of a write too
+        wait_core_ready();
+        expect_reset_sample(target, k % 16, what);
+      end
+
+      $display("core reset in a register %s at phase %0.3f: %0d cases, edges 0 to %0d, %0d ERROR, %0d OKAY, %s",
+               kind, phase, span + 9, span + 8, errors, okays, pattern);
+      $display("core reset in a register %s at phase %0.3f: data phase of %0d hclk cycles at most", kind, phase,
+               longest);
+      if (pattern.len() != span + 9) fail("core reset in the handshake: cases missing");
+    end
+    expect_reset_map("register map after the core resets in the handshake");
+  endtask
+
+  // ------------------------------------------------------------
+  // Test: both resets in each hclk cycle of a register transfer
+  // ------------------------------------------------------------
+  // hresetn and rst_core_n fall together, and hresetn is first sampled low at the j-th hclk edge after the
+  // address phase, from the address phase itself to after the hclk side has seen the acknowledge fall.
+  // Each sweep is made for a write and for a read, at two phases between the clocks.
+  task automatic test_both_resets_handshake();
+    omb_ahb_transfer transfer;
+    omb_ahb_transfer first;
+    int              core_cycles;
+    int              ahb_cycles;
+    int              length;
+    int              cut;
+    int              okays;
+    int              first_errors;
+    string           pattern;
+    bit [11:0]       target;
+    bit [31:0]       old_value;
+    bit [31:0]       new_value;
+    real             phase;
+    real             address_ns;
+    real             reset_ns;
+    bit              write;
+    string           kind;
+    string           what;
+
+    core_cycles = core_reset_minimum();
+    ahb_cycles  = ahb_reset_minimum();
+    for (int round = 0; round < 4; round++) begin
+      write = round % 2 == 0;
+      kind  = write ? "write" : "read";
+      phase = round < 2 ? 0.375 : 0.625;
+
+      // hclk edges from the address phase to the end of the data phase when nothing disturbs the transfer
+      transfer = new(write, REG_TIMEOUT, 32'h5A);
+      start_aligned(transfer, phase, address_ns);
+      @(posedge hclk);
+      length = 0;
+      while (!transfer.done) begin
+        @(posedge hclk);
+        length++;
+      end
+
+      cut          = 0;
+      okays        = 0;
+      first_errors = 0;
+      pattern      = "";
+      for (int j = 0; j <= length + 4; j++) begin
+        what      = $sformatf("both resets at hclk edge %0d of a register %s at phase %0.3f", j, kind, phase);
+        target    = writable_register(random.below(WRITABLE));
+        old_value = fresh_value(target, reset_value(target), reset_value(target));
+        new_value = fresh_value(target, reset_value(target), old_value);
+        set_start_values(target, old_value);
+
+        transfer = new(write, target, new_value);
+        start_aligned(transfer, phase, address_ns);
+        repeat (j) @(posedge hclk);
+        ahb_reset_cycles = ahb_cycles;
+        #(HCLK_PERIOD_NS * 0.75);
+        reset_ns = $realtime;
+        assert_core_reset();
+        #(period_ns * real'(core_cycles));
+        release_core_reset();
+
+        // The AHB reset cuts the transfer off unless its response came first, and that response is OKAY.
+        while (!(ahb_reset_cycles == 0 && !hresetn)) @(posedge hclk);
+        if (j > 0) check_started(transfer, address_ns, what);
+        if (!transfer.done) begin
+          fail($sformatf("%s: transfer neither completed nor cut off by the AHB reset", what));
+        end else if (transfer.aborted) begin
+          cut++;
+          pattern = {pattern, "-"};
+        end else begin
+          okays++;
+          pattern = {pattern, "O"};
+          if (transfer.error) fail($sformatf("%s: ERROR", what));
+          if (transfer.end_ns >= reset_ns) fail($sformatf("%s: response after the AHB reset", what));
+          if (!write && transfer.rdata != old_value) begin
+            fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, transfer.rdata, old_value));
+          end
+        end
+
+        // A read in the first hclk cycle after hresetn rises gets ERROR or its normal response.
+        first = new(0, target, 0);
+        u_ahb.push(first);
+        wait_transfer(first);
+        if (first.error) first_errors++;
+        wait_core_ready();
+        expect_reset_sample(target, j % 16, what);
+      end
+
+      $display("both resets in a register %s at phase %0.3f: %0d cases, edges 0 to %0d, %0d cut off, %0d OKAY, %s",
+               kind, phase, length + 5, length + 4, cut, okays, pattern);
+      $display("both resets in a register %s at phase %0.3f: first read after them %0d ERROR", kind, phase,
+               first_errors);
+      if (pattern.len() != length + 5) fail("both resets in the handshake: cases missing");
+    end
+    expect_reset_map("register map after both resets in the handshake");
+  endtask
+
+  // ------------------------------------------------------------
   // Test: short run for the four-state check
   // ------------------------------------------------------------
   task automatic test_smoke();
@@ -1817,25 +2137,39 @@ module sundew_omb_tb;
     $finish;
   endtask
 
+  // +test takes one name or several separated by commas, run in that order.
   initial begin
+    string names [$];
+    int    from;
     run_finished = 0;
     #0.05;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     start_run();
-    case (test_name)
-      "workload":    test_workload();
-      "mixed":       test_mixed();
-      "ordering":    test_ordering();
-      "timeout":     test_timeout();
-      "credits":     test_credits();
-      "errors":      test_errors();
-      "registers":   test_registers();
-      "allocation":  test_allocation();
-      "core_reset":  test_core_reset();
-      "ahb_reset":   test_ahb_reset();
-      "both_resets": test_both_resets();
-      "smoke":       test_smoke();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      case (names[i])
+        "workload":              test_workload();
+        "mixed":                 test_mixed();
+        "ordering":              test_ordering();
+        "timeout":               test_timeout();
+        "credits":               test_credits();
+        "errors":                test_errors();
+        "registers":             test_registers();
+        "allocation":            test_allocation();
+        "core_reset":            test_core_reset();
+        "ahb_reset":             test_ahb_reset();
+        "both_resets":           test_both_resets();
+        "core_reset_handshake":  test_core_reset_handshake();
+        "both_resets_handshake": test_both_resets_handshake();
+        "smoke":                 test_smoke();
+        default:                 fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
     finish_run(1);
   end
 
