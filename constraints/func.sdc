@@ -65,14 +65,19 @@ set_output_delay {*}$core -min 0   [get_ports scan_out*]
 # paths to one period of the capturing clock, so that the first stage
 # sees a change by the next edge and the held words settle before the
 # synchronized request qualifies them. Hold has no meaning between
-# asynchronous edges.
+# asynchronous edges. The scan chains that run from hclk flops into
+# clk_core flops cross here too, through their lockup latches. With
+# scan_en at 0 these links are idle, but the flops keep their scan
+# input checks, so the same bound holds them. Without it they would be
+# timed between unrelated edges.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 
 # The acknowledge and the core reset enter hclk through two-flop
 # synchronizers, and the held read data are taken at least two hclk
 # edges after the acknowledge changes. The same bound of one capturing
-# period applies.
+# period applies. It also holds the chains that start at hclk flops,
+# whose scan inputs come from ports budgeted against clk_core here.
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
@@ -82,6 +87,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # rst_core_n is asserted asynchronously and, with test_mode at 0,
 # reaches only the clear pins of the reset synchronizer, which times
 # its release. Its delay is bound to one clk_core period, and it has
-# no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+# no hold check. The bound names those pins, the only asynchronous
+# register pins, since from the port alone it would also end at the
+# test bypass gate, where test_mode at 0 stops the path.
+set_max_delay 909 -ignore_clock_latency -from [get_ports rst_core_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports rst_core_n] -to [all_registers -async_pins]
