@@ -102,20 +102,23 @@ early: $(PLACED_DEF) $(MACRO_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACED_DEF)
 
 # The whole sign-off, then the project's own checks of the same layout.
+# The hand-off folder is completed after them, since it takes the IR
+# maps of the own checks and is tried against sign-off's figures.
 # SIGNOFF_ARGS = --record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MACRO_VIEWS) $(BUMP_SOURCES) handoff
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MACRO_VIEWS) $(BUMP_SOURCES) handoff-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------
 # Own checks of the final layout
 # ------------------------------------------------------------
 # Each is first seen to fail on its bad case in tests/cases.
-SIGNOFF_SCRIPTS := layout-check scan-chains scan-shift clock-check vt-check ir-maps
+SIGNOFF_SCRIPTS := layout-check scan-chains scan-shift clock-check vt-check ir-maps exception-report cell-breakdown clock-gating
 CHECK_DIR       := $(BUILD)/checks
 
 .PHONY: signoff-scripts $(SIGNOFF_SCRIPTS)
@@ -180,6 +183,32 @@ clock-check: $(CHECK_DIR)/clocks_SS.tsv $(CHECK_DIR)/clocks_FF.tsv
 	  echo "the clock check passed its bad case"; exit 1; fi
 	@echo "clock check fails its bad case: $$(tail -1 $(CHECK_DIR)/clocks_bad.txt)"
 	$(CLOCK_CHECK) $^ | tee $(CHECK_DIR)/clocks.txt
+
+# Endpoints that each timing exception changes in each mode, against the
+# count that its reason predicts. Parasitics move no endpoint in or out
+# of an exception, so the netlist alone is read.
+STA                   ?= sta -no_init -no_splash -exit
+EXCEPTION_SPEF        ?=
+EXCEPTION_PREDICTIONS := scripts/exception_reach.tsv
+EXCEPTION_CHECK        = $(PYTHON) scripts/check_exceptions.py --predictions $(EXCEPTION_PREDICTIONS)
+
+$(CHECK_DIR)/exceptions_%.tsv: $(FINAL_NETLIST) $(MACRO_VIEWS) scripts/exception_reach.tcl $(SDC_FILES)
+	@mkdir -p $(CHECK_DIR)
+	EXCEPTION_MODE=$* EXCEPTION_TOP='$(TOP)' EXCEPTION_LIBS='$(LIB_SLOW)' EXCEPTION_LIBERTY_DIR='$(CHECK_DIR)/liberty_$*' \
+	  EXCEPTION_NETLIST='$(FINAL_NETLIST)' EXCEPTION_SPEF='$(EXCEPTION_SPEF)' EXCEPTION_SDC='constraints/$*.sdc' \
+	  EXCEPTION_SCAN='constraints/$*.sdc constraints/common.sdc' EXCEPTION_OUT='$@.part' \
+	  EXCEPTION_ENDPOINTS='$(CHECK_DIR)/exceptions_$*.endpoints' \
+	  $(STA) -threads 4 scripts/exception_reach.tcl > $(CHECK_DIR)/exceptions_$*.log 2>&1 || { tail -20 $(CHECK_DIR)/exceptions_$*.log; exit 1; }
+	mv $@.part $@
+
+.PHONY: exception-report
+
+exception-report: $(CHECK_DIR)/exceptions_func.tsv $(CHECK_DIR)/exceptions_shift.tsv $(EXCEPTION_PREDICTIONS) scripts/check_exceptions.py
+	@if $(EXCEPTION_CHECK) tests/cases/exceptions_bad.tsv > $(CHECK_DIR)/exceptions_bad.txt; then \
+	  echo "the exception check passed its bad case"; exit 1; fi
+	@grep -q 'more than its reason predicts' $(CHECK_DIR)/exceptions_bad.txt || { echo "the exception check missed the over-reach in its bad case"; exit 1; }
+	@echo "exception check fails its bad case: $$(tail -1 $(CHECK_DIR)/exceptions_bad.txt)"
+	$(EXCEPTION_CHECK) $(CHECK_DIR)/exceptions_func.tsv $(CHECK_DIR)/exceptions_shift.tsv | tee $(CHECK_DIR)/exceptions.txt
 
 # Threshold voltage shares of the routed netlist
 VT_CHECK        = $(PYTHON) scripts/check_vt.py --slvt-max 0.35

@@ -157,14 +157,24 @@ floorplan-check: $(PLACED_DEF) $(LAYOUT_DIR)/2_scan_insert.def
 # --------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------
+# The hand-off folder holds only the views, the IR maps and the
+# manifest. Logs and intermediate files stay in the work folder.
+RELEASE         ?= 1.0
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_LOGS    := $(HANDOFF_DIR)/logs
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_LOGS    := $(HANDOFF_WORK)/logs
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES   := func shift
 HANDOFF_LEF     := $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_BUMPS   := $(HANDOFF_DIR)/$(TOP).bumps.toml
-HANDOFF_SDC     := $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(SDC_FILES)))
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SPEFS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(mode)_$(corner).sdc))
+HANDOFF_IR      := $(foreach rail,VDD VSS,$(HANDOFF_DIR)/ir/$(TOP)_$(rail)_ir.png) $(HANDOFF_DIR)/ir/$(TOP)_ir.txt
 HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LEF) $(HANDOFF_BUMPS) \
-                   $(foreach corner,SS FF,$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-                   $(HANDOFF_SDC)
+                   $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDC)
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.tsv
+HANDOFF_RELEASE   = $(PYTHON) scripts/handoff_manifest.py --release $(RELEASE)
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -174,14 +184,10 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_SDC) &: $(SDC_FILES)
-	@mkdir -p $(HANDOFF_DIR)/sdc
-	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc
-
 # write_timing_model counts the driving cell of the clock ports into
 # every arc, and the top drives the inputs itself, so the models are
 # written from copies of the constraints without set_driving_cell.
-MODEL_SDC_DIR   := $(HANDOFF_DIR)/model_sdc
+MODEL_SDC_DIR   := $(HANDOFF_WORK)/model_sdc
 MODEL_SDC       := $(patsubst constraints/%,$(MODEL_SDC_DIR)/%,$(wildcard constraints/*.sdc))
 
 $(MODEL_SDC_DIR)/%.sdc: constraints/%.sdc
@@ -212,6 +218,84 @@ endef
 $(eval $(call handoff_session,SS,$(LIB_SLOW),$(HANDOFF_LEF) $(HANDOFF_BUMPS),HANDOFF_LEF='$(HANDOFF_LEF)' BUMP_SOURCES='$(HANDOFF_BUMPS)'))
 $(eval $(call handoff_session,FF,$(LIB_FAST),,))
 
-.PHONY: handoff
+# The mode constraints source the sign-off installation's arrival script for
+# their port budgets, which an integrator does not have. Each mode and
+# corner gets a standalone SDC with those budgets resolved on the
+# routed layout and that corner's SPEF; a session also keeps the worst
+# slack of the project's own constraints for the trial below.
+# Arguments: mode, corner, Liberty.
+define handoff_sdc
+$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).slack &: $(HANDOFF_DIR)/$(TOP)_$(2).spef $(FINAL_DEF) $(SDC_FILES) scripts/handoff_sdc.tcl flow/settings.tcl $(MACRO_VIEWS)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@echo "hand-off constraints, $(1) at $(2)"
+	@env FLOW_HOME='$(FLOW_HOME)' HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(3)' HANDOFF_MODE_SDC='constraints/$(1).sdc' \
+	  HANDOFF_DEF='$(FINAL_DEF)' HANDOFF_SPEF='$$<' HANDOFF_RELEASE='$(RELEASE)' \
+	  HANDOFF_SDC_OUT='$$@' HANDOFF_SLACK_OUT='$(HANDOFF_WORK)/$(1)_$(2).slack' \
+	  $(OPENROAD) -threads 4 scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 < /dev/null \
+	  || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+	@grep '^reference' $(HANDOFF_LOGS)/sdc_$(1)_$(2).log
+endef
 
-handoff: $(HANDOFF_VIEWS)
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode),SS,$(LIB_SLOW))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode),FF,$(LIB_FAST))))
+
+# IR maps at 1.25 times the workload power, which the own IR check
+# (make ir-maps) writes with its figures into build/ir
+HANDOFF_IR_FROM := $(BUILD)/ir
+
+$(HANDOFF_DIR)/ir/$(TOP)_%_ir.png: $(HANDOFF_IR_FROM)/$(TOP)_%_ir.png
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/ir/$(TOP)_ir.txt: $(HANDOFF_IR_FROM)/ir_drop.txt $(HANDOFF_IR_FROM)/analysis.json scripts/handoff_manifest.py
+	@mkdir -p $(@D)
+	$(HANDOFF_RELEASE) ir-note --analysis $(HANDOFF_IR_FROM)/analysis.json --drop $(HANDOFF_IR_FROM)/ir_drop.txt --out $@
+
+$(foreach rail,VDD VSS,$(HANDOFF_IR_FROM)/$(TOP)_$(rail)_ir.png) $(HANDOFF_IR_FROM)/analysis.json: $(HANDOFF_IR_FROM)/ir_drop.txt ;
+
+# Release and commit go into the text views' headers, which are
+# rewritten only when they change, and into the manifest.
+.PHONY: handoff handoff-views handoff-check
+
+handoff-views: $(HANDOFF_VIEWS)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_IR)
+	$(HANDOFF_RELEASE) stamp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDC)
+	$(HANDOFF_RELEASE) manifest --folder $(HANDOFF_DIR) --out $(HANDOFF_MANIFEST) $(HANDOFF_VIEWS) $(HANDOFF_IR)
+
+# --------------------------------------------------------------
+# Hand-off trial
+# --------------------------------------------------------------
+# A new user's plain sta session per mode and corner, on the hand-off
+# folder and the kit's own Liberty; the register files take the kit's
+# views, whose timing build/views copies unchanged. The check must
+# first fail on its bad case.
+STA                    ?= sta -no_init -no_splash -exit
+HANDOFF_TRIAL_DIR      := $(BUILD)/handoff_check
+HANDOFF_TRIAL_INPUT    := mesh_wdata[223]
+HANDOFF_TRIAL_OUTPUT   := rc_data[58]
+HANDOFF_TRIAL_LOAD_FF  := 8
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
+HANDOFF_TRIAL_COMPARE   = $(PYTHON) scripts/handoff_check.py
+handoff_trial_libs      = $(patsubst $(VIEWS_DIR)/%,$(LIB_DIR)/%,$(1))
+
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_TRIAL_DIR)
+	@status=0; $(HANDOFF_TRIAL_COMPARE) --views tests/cases/handoff_check_bad --reports tests/cases/handoff_check_bad \
+	  --project tests/cases/handoff_check_bad --signoff tests/cases/handoff_check_bad/report.json \
+	  --modes func --corners SS --output-load $(HANDOFF_TRIAL_LOAD_FF) > $(HANDOFF_TRIAL_DIR)/bad_case.txt 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q 'FAIL  view .* is missing' $(HANDOFF_TRIAL_DIR)/bad_case.txt \
+	    || ! grep -q 'FAIL  .*cannot parse' $(HANDOFF_TRIAL_DIR)/bad_case.txt; then \
+	    cat $(HANDOFF_TRIAL_DIR)/bad_case.txt; echo "the hand-off trial did not fail its bad case (exit $$status)"; exit 1; fi
+	@echo "hand-off trial fails its bad case: $$(grep -c '^FAIL' $(HANDOFF_TRIAL_DIR)/bad_case.txt) faults found"
+	@rm -f $(HANDOFF_TRIAL_DIR)/*.rpt
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "hand-off trial, $$mode at $$corner"; \
+	  if [ $$corner = SS ]; then libs='$(call handoff_trial_libs,$(LIB_SLOW))'; else libs='$(call handoff_trial_libs,$(LIB_FAST))'; fi; \
+	  TRIAL_VIEWS='$(HANDOFF_DIR)' TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_LIBS="$$libs" \
+	    TRIAL_INPUT_PORT='$(HANDOFF_TRIAL_INPUT)' TRIAL_OUTPUT_PORT='$(HANDOFF_TRIAL_OUTPUT)' TRIAL_OUT=$(HANDOFF_TRIAL_DIR)/$${mode}_$$corner.rpt \
+	    $(STA) -threads 4 scripts/handoff_check.tcl > $(HANDOFF_TRIAL_DIR)/$${mode}_$$corner.log 2>&1 < /dev/null \
+	    || { tail -20 $(HANDOFF_TRIAL_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	$(HANDOFF_TRIAL_COMPARE) --views $(HANDOFF_DIR) --reports $(HANDOFF_TRIAL_DIR) --project $(HANDOFF_WORK) \
+	  --signoff $(HANDOFF_SIGNOFF_REPORT) --output-load $(HANDOFF_TRIAL_LOAD_FF) | tee $(HANDOFF_TRIAL_DIR)/summary.txt
