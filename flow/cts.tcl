@@ -106,66 +106,6 @@ build_trees
 size_clock_gates
 
 # --------------------------------------------------------------
-# Insertion delay
-# --------------------------------------------------------------
-# The mesh and link partners build their trees to 350 ps, and the port
-# registers must be clocked between 300 and 350 ps at the slow corner so
-# that neither side's hold rests on a tree it cannot see. The tree comes
-# out shorter, so buffers at its root lift every sink alike.
-set registers [register_clock_pins clk_core]
-set insertion [mean_arrival $registers slow]
-puts [format "clock tree: clk_core mean insertion %.1f ps at the slow corner" $insertion]
-
-# Each root buffer takes the size that brings the mean nearest the target.
-set root_net [[$block findBTerm clk_core] getNet]
-set added    0
-while {$insertion + $root_step_ps / 2.0 < $core_insertion_ps} {
-  set buffer [insert_buffer -net [$root_net getName] -buffer_cell [lindex $root_delay_buffers 0] \
-    -buffer_name clk_core_delay_$added -net_name clk_core_delay_$added]
-  set inst [$block findInst [get_full_name $buffer]]
-  set best {}
-  foreach size $root_delay_buffers {
-    $inst swapMaster [[ord::get_db] findMaster $size]
-    estimate_parasitics -placement
-    set mean [mean_arrival $registers slow]
-    if {![llength $best] || abs($mean - $core_insertion_ps) < [lindex $best 0]} {
-      set best [list [expr {abs($mean - $core_insertion_ps)}] $size $mean]
-    }
-  }
-  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-  set_dont_touch $buffer
-  incr added
-  estimate_parasitics -placement
-  set insertion [mean_arrival $registers slow]
-  puts [format "clock tree: %d root buffers, the last %s, clk_core mean insertion %.1f ps" $added [lindex $best 1] $insertion]
-  if {$added >= 12} {
-    error "clock tree: 12 root buffers leave clk_core at $insertion ps"
-  }
-}
-puts "clock tree: clk_core registers at slow [spread [arrivals $registers slow]]"
-
-# In shift mode hclk and clk_core run in phase, and the register bridge
-# passes data between them. hclk is lifted to just under clk_core, so
-# that these paths hold in both directions.
-set fabric    [register_clock_pins hclk]
-set target    [expr {$insertion - $hclk_lag_ps}]
-set hclk_mean [mean_arrival $fabric slow hclk]
-set hclk_net  [[$block findBTerm hclk] getNet]
-set added     0
-while {$hclk_mean + $root_step_ps / 2.0 < $target} {
-  set buffer [insert_buffer -net [$hclk_net getName] -buffer_cell $hclk_delay_buffer \
-    -buffer_name hclk_delay_$added -net_name hclk_delay_$added]
-  set_dont_touch $buffer
-  incr added
-  estimate_parasitics -placement
-  set hclk_mean [mean_arrival $fabric slow hclk]
-  if {$added >= 24} {
-    error "clock tree: 24 buffers leave hclk at $hclk_mean ps"
-  }
-}
-puts [format "clock tree: %d hclk delay buffers, hclk mean insertion %.1f ps" $added $hclk_mean]
-
-# --------------------------------------------------------------
 # Register file clocks
 # --------------------------------------------------------------
 # The register files take their inputs 50 ps after the edge (55 ps with
@@ -174,9 +114,11 @@ puts [format "clock tree: %d hclk delay buffers, hclk mean insertion %.1f ps" $a
 # ahead of the registers that feed it at that corner, so its inputs need
 # no hold buffers; at the slow corner the lead grows with the delays.
 # Routed, the lead came out 10 to 15 ps shorter than the placement
-# estimate, so the target starts that much earlier. Its
-# own buffer taps the ungated tree where that is early enough, and more
-# buffers follow until the target is reached.
+# estimate, so the target starts that much earlier. A buffer beside the
+# macro is fed from a second buffer at a tap of the ungated tree that is
+# early enough, and more buffers follow until the target is reached. The
+# register files are hung before the root buffers are chosen, since a tap
+# makes every register below it later.
 proc ungated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]]} {
@@ -235,7 +177,17 @@ foreach inst $macros {
   [$inst findITerm wclk] connect $clock
   $buffer setLocation $outside $pin_y
   $buffer setPlacementStatus PLACED
-  set input [$buffer findITerm A]
+
+  # A second buffer sits at the tap and drives the way to the first, so
+  # that the tree net takes one input and no long wire, which would make
+  # every register below the tap later.
+  set feeder [odb::dbInst_create $block $macro_master ${name}_tap]
+  set feed   [odb::dbNet_create $block ${name}_feed]
+  $feed setSigType CLOCK
+  [$feeder findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
+  $feeder setPlacementStatus PLACED
+  set input [$feeder findITerm A]
 
   # Taps early enough for one buffer, ranked by how near they come to the
   # target, with distance counted as delay. Of the first few tried, the
@@ -245,11 +197,11 @@ foreach inst $macros {
   foreach entry $tree_nets {
     lassign $entry net driver x y
     set time [arrival_at $driver fast]
-    if {$time eq "" || $time > $target - $macro_buffer_ps} {
+    if {$time eq "" || $time > $target - 2 * $macro_buffer_ps} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    lappend ranked [list [expr {$target - $macro_buffer_ps - $time + $distance * $macro_tap_ps_per_um}] $net]
+    lappend ranked [list [expr {$target - 2 * $macro_buffer_ps - $time + $distance * $macro_tap_ps_per_um}] $net $x $y]
   }
   if {![llength $ranked]} {
     error "clock tree: no ungated clk_core net is early enough for [$inst getName]"
@@ -257,18 +209,20 @@ foreach inst $macros {
   set sharp {}
   set tried {}
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 15] {
-    set tap [lindex $candidate 1]
+    lassign $candidate rank tap x y
+    $feeder setLocation $x $y
     $input connect $tap
     estimate_parasitics -placement
     set miss [expr {abs([arrival_at $pin fast] - $target)}]
-    set slew [worst_load_slew $tap]
+    set slew [expr {max([worst_load_slew $tap], [worst_load_slew $feed], [worst_load_slew $clock])}]
     $input disconnect
-    lappend tried [list $miss $tap]
+    lappend tried [list $miss $tap $x $y]
     if {$slew <= $clock_slew_limit_ps} {
-      lappend sharp [list $miss $tap]
+      lappend sharp [list $miss $tap $x $y]
     }
   }
-  set tap [lindex [lsort -real -index 0 [expr {[llength $sharp] ? $sharp : $tried}]] 0 1]
+  lassign [lindex [lsort -real -index 0 [expr {[llength $sharp] ? $sharp : $tried}]] 0] miss tap x y
+  $feeder setLocation $x $y
   $input connect $tap
   estimate_parasitics -placement
   set arrival [arrival_at $pin fast]
@@ -282,14 +236,110 @@ foreach inst $macros {
     set arrival [arrival_at $pin fast]
   }
   set_dont_touch [get_cells ${name}_buffer]
+  set_dont_touch [get_cells ${name}_tap]
   foreach extra $added {
     set_dont_touch $extra
   }
   puts [format "clock tree: %-44s %d buffers from %-26s %6.1f ps at fast, target %6.1f ps" \
-    [$inst getName] $stages [$tap getName] $arrival $target]
+    [$inst getName] [expr {$stages + 1}] [$tap getName] $arrival $target]
   incr macro_index
 }
 estimate_parasitics -placement
+
+# --------------------------------------------------------------
+# Insertion delay
+# --------------------------------------------------------------
+# The mesh and link partners build their trees to 350 ps, and the port
+# registers must be clocked between 300 and 350 ps at the slow corner so
+# that neither side's hold rests on a tree it cannot see, while no
+# register may be later than 350 ps. The tree comes out shorter, so
+# buffers at its root lift every sink alike. Their sizes are chosen to
+# leave the same room at both ends: between the earliest port register
+# and the window's floor, and between the latest register and its top.
+set registers [register_clock_pins clk_core]
+set ports     [port_register_pins]
+lassign $core_window_ps window_floor window_top
+
+proc window_room {} {
+  set port_min [tcl::mathfunc::min {*}[arrivals $::ports slow]]
+  set latest   [tcl::mathfunc::max {*}[arrivals $::registers slow]]
+  return [expr {min($port_min - $::window_floor, $::window_top - $latest)}]
+}
+
+set root_net [[$block findBTerm clk_core] getNet]
+set room     [window_room]
+set root_buffers {}
+puts [format "clock tree: %.1f ps of room in the window without root buffers" $room]
+for {set added 0} {$added < 12} {incr added} {
+  set buffer [insert_buffer -net [$root_net getName] -buffer_cell [lindex $root_delay_buffers 0] \
+    -buffer_name clk_core_delay_$added -net_name clk_core_delay_$added]
+  set inst [$block findInst [get_full_name $buffer]]
+  set best {}
+  foreach size $root_delay_buffers {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set size_room [window_room]
+    if {![llength $best] || $size_room > [lindex $best 0]} {
+      set best [list $size_room $size]
+    }
+  }
+
+  # A buffer that gains no room is taken out again
+  if {[lindex $best 0] <= $room} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads  {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  lappend root_buffers $buffer
+  estimate_parasitics -placement
+  set room     [lindex $best 0]
+  set root_net [[$inst findITerm Y] getNet]
+  puts [format "clock tree: root buffer %d is %s, %.1f ps of room in the window" [expr {$added + 1}] [lindex $best 1] $room]
+}
+foreach buffer $root_buffers {
+  set_dont_touch $buffer
+}
+if {$room < 0} {
+  error "clock tree: the port registers or the latest register lie outside $core_window_ps ps"
+}
+set insertion [mean_arrival $registers slow]
+puts "clock tree: clk_core registers at slow [spread [arrivals $registers slow]]"
+puts "clock tree: mesh and link registers at slow [spread [arrivals $ports slow]]"
+
+# In shift mode hclk and clk_core run in phase, and the register bridge
+# passes data between them. hclk is lifted to just under clk_core, so
+# that these paths hold in both directions.
+set fabric    [register_clock_pins hclk]
+set target    [expr {$insertion - $hclk_lag_ps}]
+set hclk_mean [mean_arrival $fabric slow hclk]
+set hclk_net  [[$block findBTerm hclk] getNet]
+set added     0
+while {$hclk_mean + $root_step_ps / 2.0 < $target} {
+  set buffer [insert_buffer -net [$hclk_net getName] -buffer_cell $hclk_delay_buffer \
+    -buffer_name hclk_delay_$added -net_name hclk_delay_$added]
+  set_dont_touch $buffer
+  incr added
+  estimate_parasitics -placement
+  set hclk_mean [mean_arrival $fabric slow hclk]
+  if {$added >= 24} {
+    error "clock tree: 24 buffers leave hclk at $hclk_mean ps"
+  }
+}
+puts [format "clock tree: %d hclk delay buffers, hclk mean insertion %.1f ps" $added $hclk_mean]
 
 # --------------------------------------------------------------
 # Constraints behind the tree

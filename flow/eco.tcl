@@ -27,8 +27,11 @@ set_propagated_clock [all_clocks]
 # Sign-off counts the scan inputs from a clk_core register of its own
 # choice, which came out up to 6 ps earlier than the one chosen here, so
 # hold into the hclk registers keeps more in hand in this mode, on top
-# of the 8 ps of the constraints.
+# of the 8 ps of the constraints. The capture paths of the register
+# bridge from hclk into clk_core, which only this mode holds, get the
+# same margin.
 set_clock_uncertainty -hold [expr {8 + $shift_hold_margin_ps}] [get_clocks hclk]
+set_clock_uncertainty -hold [expr {8 + $shift_hold_margin_ps}] -from [get_clocks hclk] -to [get_clocks clk_core]
 set_mode func
 
 # --------------------------------------------------------------

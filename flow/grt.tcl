@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
+set block      [ord::get_db_block]
 set report_dir $::env(LAYOUT_REPORTS)
 file mkdir $report_dir
 set_propagated_clock [all_clocks]
@@ -29,6 +30,21 @@ estimate_parasitics -global_routing
 # routed estimate, nearest the mean arrival as the routes give it
 read_constraints
 set_propagated_clock [all_clocks]
+
+# The tree builder moves clock gates beside their registers, up to 60 um
+# from where placement buffered their test enable. The timer gives nets
+# behind a case-analysis constant no slew, so scan_en is freed while slew
+# is repaired again on the routes.
+set before [llength [$block getInsts]]
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+repair_design -case_ports -slew_margin $repair_slew_margin
+detailed_placement
+global_route -end_incremental
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "repair: [expr {[llength [$block getInsts]] - $before}] cells added for slew on the routes"
 
 # Setup is repaired on the routes only where it misses, and the design
 # is routed again. Hold is left to the routed design: the route estimate

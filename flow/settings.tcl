@@ -96,8 +96,11 @@ set cts_wire_layer       M5
 set cts_max_skew_ps      25
 set cts_max_slew_ps      50
 set clock_slew_limit_ps  50
-set core_insertion_ps    319
-set root_delay_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# Window of the port registers' floor and the latest register, on the
+# placement estimate. Routed, the port registers came out up to 5 ps
+# earlier than this estimate, so the floor is 5 ps over the 300 ps limit.
+set core_window_ps       {305 350}
+set root_delay_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set root_step_ps         20
 set hclk_delay_buffer    BUFx4_ASAP7_75t_L
 set hclk_lag_ps          30
@@ -116,8 +119,11 @@ set repair_slew_margin   30
 set setup_margin_ps      10
 set grt_setup_margin_ps  5
 set hold_margin_ps       5
+# Sign-off's extraction read hold up to 2 ps below the routed repair's, and
+# the kit has one RC set, so no fast-RC corner covers the rest; the routed
+# repair keeps 8 ps in hand, which sign-off read as 6.
 set eco_setup_margin_ps  3
-set eco_hold_margin_ps   2
+set eco_hold_margin_ps   8
 set shift_hold_margin_ps 10
 
 # --------------------------------------------------------------
@@ -125,7 +131,10 @@ set shift_hold_margin_ps 10
 # --------------------------------------------------------------
 set signal_layers        M2-M7
 set clock_layers         M4-M7
-set route_adjustments    {M2 0.25 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+# Cells have no pins above M4, so the upper layers keep little in reserve.
+# Single tracks ran over on M4 south of the macro field and on M6 beside
+# it with 0.20 and 0.15.
+set route_adjustments    {M2 0.25 M3 0.25 M4 0.18 M5 0.10 M6 0.10 M7 0.10}
 
 # --------------------------------------------------------------
 # Finish

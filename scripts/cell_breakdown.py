@@ -37,7 +37,7 @@ CLASSES = [
     ("port buffers",                 "clock",     r"(input|output)\d+",                   r"BUF\w+",                      True),
     ("clock tree buffers",           "clock",     r"clkbuf_.*",                           r"(BUF|INV|CKINV)\w+",          True),
     ("clock root delay buffers",     "clock",     r"(clk_core|hclk)_delay_\d+",           r"BUF\w+",                      True),
-    ("macro clock buffers",          "clock",     r"clk_macro_\d+_(buffer|delay_\d+)",    r"BUF\w+",                      True),
+    ("macro clock buffers",          "clock",     r"clk_macro_\d+_(buffer|tap|delay_\d+)",    r"BUF\w+",                      True),
     ("hold buffers",                 "repair",    r"hold\d+",                             r"(BUF|INV|HB)\w+",             True),
     ("repair buffers and inverters", "repair",    r"rebuffer\d+",                         r"(BUF|INV|CKINV)\w+",          True),
     ("slew repair buffers",          "repair",    r"load_slew\d+",                        r"BUF\w+",                      True),
