@@ -783,6 +783,20 @@ flop beside them gives about 30 ps at FF, which would cost about 1,700 hold
 buffers in the channels. The path from W3 to the macros has several hundred
 picoseconds of setup slack to give.
 
+The tree spreads its registers over about 40 ps, most of them behind clock
+gates whose branches are one level deeper than the rest, so the window of
+50 ps is shared between the earliest port register and the latest register.
+The root buffers are chosen to leave the same room at both ends, with the
+floor set 5 ps above 300 ps on the placement estimate because the port
+registers came out up to 5 ps earlier once routed. Each register file's
+clock is taken from the tree through a buffer at the tap, so that the tap
+adds one input and no long wire to the registers below it.
+
+Hold is repaired on the routed design to 8 ps at every corner and mode,
+because the kit has one set of RC rules and sign-off's extraction read up
+to 2 ps less. In ``shift`` the paths into hclk registers and the capture
+paths from hclk into clk_core keep 10 ps more (section 15.4).
+
 The constraints set no slew limit of their own on clock paths, so the clock
 pins are held to the Liberty limits, which sign-off checks with the rest.
 
@@ -793,29 +807,61 @@ SLVT cells are at most 35% of cells, and flops and clock buffers are LVT or
 RVT. Placed timing at SS, with scan flops, clock gates, OCV and uncertainty
 in, must be within 5% of the period (45 ps) before the first full pass.
 
-Every timing exception has a reason, and the table lists them for the
-``func`` mode.
+Every timing exception has a reason, and the table lists them by mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 30 35
+   :widths: 10 30 30 30
 
-   * - Path
+   * - Mode
+     - Path
      - Constraint
      - Reason
-   * - between clk_core and hclk, both ways
+   * - ``func``
+     - from hclk to clk_core
      - ``set_max_delay -ignore_clock_latency`` of 909 ps, and
        ``set_false_path -hold``
      - the clocks are asynchronous, and held data is read only after its
-       request or acknowledge has passed two synchronizer flops
-   * - ``rst_core_n`` to ``omb_reset_sync``
-     - ``set_max_delay -ignore_clock_latency`` of 909 ps, and
+       request has passed two synchronizer flops
+   * - ``func``
+     - from clk_core to hclk
+     - ``set_max_delay -ignore_clock_latency`` of 2,500 ps, and
        ``set_false_path -hold``
+     - the same, for the acknowledge, the core reset and the held read
+       data
+   * - ``func``
+     - ``rst_core_n`` to the clear pins of ``omb_reset_sync``
+     - ``set_max_delay -ignore_clock_latency`` of 909 ps, and
+       ``set_false_path -hold``, to the asynchronous register pins
      - asynchronous assertion into the reset synchronizer, whose release
        is synchronous
-   * - ``scan_en``, ``test_mode``
+   * - ``func``
+     - ``scan_en``, ``test_mode``
      - case analysis 0
      - static in the mode
+   * - ``shift``
+     - ``rst_core_n`` to every register
+     - ``set_max_delay -ignore_clock_latency`` of 2,500 ps, and
+       ``set_false_path -hold``
+     - the reset bypasses the synchronizer and is held steady by the
+       tester while the chains shift
+   * - ``shift``
+     - ``scan_en``, ``test_mode``
+     - case analysis 1
+     - static in the mode
+
+Each reason predicts the endpoints that its exception changes, and ``make
+exception-report`` compares the prediction with the routed netlist in both
+modes. In ``func`` the two bounds between the clocks take the capturing
+pins of the register bridge (46 into clk_core, 37 into hclk) and the six
+scan links in each direction, which are idle with ``scan_en`` at 0 but keep
+their scan-input checks. The bound on ``rst_core_n`` ends at the two clear
+pins of the reset synchronizer. In ``shift`` the bound on ``rst_core_n``
+reaches every clk_core scan flop whose next state the reset sets, the first
+stage of the core reset synchronizer in hclk, the enables of the clock
+gates and the synchronizer's clear pins. Case analysis takes no endpoint's
+timing away in either mode. The counts of the final layout are in its run
+record.
 
 15 Test
 =======
@@ -856,6 +902,37 @@ Port            Max delay    Min delay    Reference
 ``scan_en``     static       static       held at 1
 ``test_mode``   static       static       held at 1
 ==============  ===========  ===========  ===========================
+
+15.4 Capture
+------------
+
+The capture cycle of a scan test runs with ``scan_en`` at 0 and
+``test_mode`` at 1, at the tester's 100 MHz with both clocks in phase. It
+has no mode of its own. In the RTL ``scan_en`` drives only the test enables
+of the clock gates, and after insertion the SE pins of the scan flops, so
+the D paths of capture are the functional ones. The kit's scan flop keeps an
+unconditional setup and hold check on D beside the checks that depend on SE,
+and the ``shift`` mode therefore times every D path as well as the chains.
+The table lists which mode covers which part of capture.
+
+=====================================  ==========================================
+Paths at the capture edge              Timed by
+=====================================  ==========================================
+D paths inside clk_core or hclk        ``func`` at speed (setup and hold), and
+                                       ``shift`` at 10 ns
+D paths from hclk to clk_core and      ``shift`` only: setup against 10 ns and
+back                                   hold with both trees in phase, since
+                                       ``func`` bounds them for setup and has no
+                                       hold check on them
+Clock gate enables                     ``func`` at speed; in ``shift`` the gates
+                                       are held open
+At-speed capture (launch on capture)   not timed as a mode
+=====================================  ==========================================
+
+The hold margin of the D paths from hclk to clk_core is the thinnest of
+``shift``. The layout keeps 10 ps in hand on them, as on the scan inputs
+into hclk registers (section 14). Transition tests at 1.1 GHz are not
+planned, so launch on capture across the two clocks is not timed.
 
 16 Verification
 ===============
