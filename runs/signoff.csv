@@ -1,16 +1,16 @@
 name,figure,value
 sundew_omb,bench_egress_gbps,35.2
 sundew_omb,bench_ingress_gbps,35.2
-sundew_omb,cell_area_um2,9556.42
+sundew_omb,cell_area_um2,9563.46
 sundew_omb,core_area_um2,20441.8
 sundew_omb,die_area_um2,21077.2
-sundew_omb,excepted_endpoints,27732
+sundew_omb,excepted_endpoints,27734
 sundew_omb,exceptions,12
-sundew_omb,hold_slack_ns,0.000585
+sundew_omb,hold_slack_ns,0.005905
 sundew_omb,max_delays_ns,3.409
 sundew_omb,period_ns,0.909
-sundew_omb,power_mw,29.2589
-sundew_omb,setup_slack_ns,0.040322
-sundew_omb,synth_cells,50772
-sundew_omb,timed_endpoints,58673
-sundew_omb,wire_length_um,450072
+sundew_omb,power_mw,29.5799
+sundew_omb,setup_slack_ns,0.034613
+sundew_omb,synth_cells,50654
+sundew_omb,timed_endpoints,58674
+sundew_omb,wire_length_um,459383
