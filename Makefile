@@ -192,7 +192,7 @@ EXCEPTION_SPEF        ?=
 EXCEPTION_PREDICTIONS := scripts/exception_reach.tsv
 EXCEPTION_CHECK        = $(PYTHON) scripts/check_exceptions.py --predictions $(EXCEPTION_PREDICTIONS)
 
-$(CHECK_DIR)/exceptions_%.tsv: $(FINAL_NETLIST) $(MACRO_VIEWS) scripts/exception_reach.tcl $(SDC_FILES)
+$(CHECK_DIR)/exceptions_%.tsv: $(FINAL_NETLIST) $(MACRO_VIEWS) scripts/exception_reach.tcl scripts/open_gate_liberty.tcl $(SDC_FILES)
 	@mkdir -p $(CHECK_DIR)
 	EXCEPTION_MODE=$* EXCEPTION_TOP='$(TOP)' EXCEPTION_LIBS='$(LIB_SLOW)' EXCEPTION_LIBERTY_DIR='$(CHECK_DIR)/liberty_$*' \
 	  EXCEPTION_NETLIST='$(FINAL_NETLIST)' EXCEPTION_SPEF='$(EXCEPTION_SPEF)' EXCEPTION_SDC='constraints/$*.sdc' \

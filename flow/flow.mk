@@ -225,10 +225,10 @@ $(eval $(call handoff_session,FF,$(LIB_FAST),,))
 # slack of the project's own constraints for the trial below.
 # Arguments: mode, corner, Liberty.
 define handoff_sdc
-$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).slack &: $(HANDOFF_DIR)/$(TOP)_$(2).spef $(FINAL_DEF) $(SDC_FILES) scripts/handoff_sdc.tcl flow/settings.tcl $(MACRO_VIEWS)
+$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).slack &: $(HANDOFF_DIR)/$(TOP)_$(2).spef $(FINAL_DEF) $(SDC_FILES) scripts/handoff_sdc.tcl scripts/open_gate_liberty.tcl flow/settings.tcl $(MACRO_VIEWS)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "hand-off constraints, $(1) at $(2)"
-	@env FLOW_HOME='$(FLOW_HOME)' HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(3)' HANDOFF_MODE_SDC='constraints/$(1).sdc' \
+	@env FLOW_HOME='$(FLOW_HOME)' HANDOFF_CORNER=$(2) HANDOFF_LIBS='$(3)' HANDOFF_LIBERTY_DIR='$(HANDOFF_WORK)/liberty_$(2)' HANDOFF_MODE_SDC='constraints/$(1).sdc' \
 	  HANDOFF_DEF='$(FINAL_DEF)' HANDOFF_SPEF='$$<' HANDOFF_RELEASE='$(RELEASE)' \
 	  HANDOFF_SDC_OUT='$$@' HANDOFF_SLACK_OUT='$(HANDOFF_WORK)/$(1)_$(2).slack' \
 	  $(OPENROAD) -threads 4 scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 < /dev/null \
@@ -285,6 +285,7 @@ handoff-check: handoff
 	  --project tests/cases/handoff_check_bad --signoff tests/cases/handoff_check_bad/report.json \
 	  --modes func --corners SS --output-load $(HANDOFF_TRIAL_LOAD_FF) > $(HANDOFF_TRIAL_DIR)/bad_case.txt 2>&1 || status=$$?; \
 	  if [ $$status -ne 1 ] || ! grep -q 'FAIL  view .* is missing' $(HANDOFF_TRIAL_DIR)/bad_case.txt \
+	    || ! grep -q 'FAIL  .*registers without a rising clock edge' $(HANDOFF_TRIAL_DIR)/bad_case.txt \
 	    || ! grep -q 'FAIL  .*cannot parse' $(HANDOFF_TRIAL_DIR)/bad_case.txt; then \
 	    cat $(HANDOFF_TRIAL_DIR)/bad_case.txt; echo "the hand-off trial did not fail its bad case (exit $$status)"; exit 1; fi
 	@echo "hand-off trial fails its bad case: $$(grep -c '^FAIL' $(HANDOFF_TRIAL_DIR)/bad_case.txt) faults found"

@@ -10,26 +10,11 @@ set commands {set_max_delay set_min_delay set_false_path set_multicycle_path set
 # --------------------------------------------------------------
 # Liberty
 # --------------------------------------------------------------
-# With scan_en held at 1 the timer drops the rising arc of the kit's
-# clock gates, whose falling arc alone carries a condition, and every
-# flop behind a gate loses its clock. Copies without that condition
-# are read instead, since the gate is open either way.
-file mkdir $::env(EXCEPTION_LIBERTY_DIR)
+# The clock gates' arc condition is left out of the Liberty, since with
+# scan_en held at 1 the timer gives the flops behind them no clock.
+source [file join [file dirname [info script]] open_gate_liberty.tcl]
 foreach liberty $::env(EXCEPTION_LIBS) {
-  if {[file extension $liberty] ne ".gz"} {
-    set channel [open $liberty]
-    set text [read $channel]
-    close $channel
-    set mended [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$mended} {
-      set liberty [file join $::env(EXCEPTION_LIBERTY_DIR) [file tail $liberty]]
-      set channel [open $liberty w]
-      puts -nonewline $channel $text
-      close $channel
-      puts "clock gate conditions left out: $mended in [file tail $liberty]"
-    }
-  }
-  read_liberty $liberty
+  read_liberty [open_gate_liberty $liberty $::env(EXCEPTION_LIBERTY_DIR)]
 }
 
 # --------------------------------------------------------------

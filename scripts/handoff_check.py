@@ -87,6 +87,12 @@ def parse_report(check, path, with_arcs):
         return None
     text = path.read_text()
     found = {}
+    clocked = re.search(r"^registers (\d+) without a rising clock edge (\d+)$", text, re.M)
+    if not clocked:
+        check.fail(f"{path}: cannot parse the count of registers without a clock")
+        return None
+    if int(clocked.group(1)) == 0 or int(clocked.group(2)):
+        check.fail(f"{path}: {clocked.group(2)} of {clocked.group(1)} registers without a rising clock edge")
     for side in ("max", "min"):
         value = re.search(rf"^worst slack {side} (-?[0-9.]+)\s*$", text, re.M)
         if not value:

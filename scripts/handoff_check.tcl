@@ -77,6 +77,20 @@ if {[catch {
   # Parasitics and worst slack
   # --------------------------------------------------------------
   report_to $channel report_parasitic_annotation -report_unannotated
+
+  # A register whose clock pin sees no rising clock edge is timed by no
+  # check at all, and its paths are missing from the slacks below.
+  set registers 0
+  set unclocked 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    incr registers
+    sta::redirect_string_begin
+    report_arrival $pin
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:} [sta::redirect_string_end]]} {
+      incr unclocked
+    }
+  }
+  puts $channel "registers $registers without a rising clock edge $unclocked"
   report_to $channel report_worst_slack -max -digits 2
   report_to $channel report_worst_slack -min -digits 2
   report_to $channel report_tns -digits 2

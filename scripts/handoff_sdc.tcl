@@ -12,9 +12,13 @@ source $flow_dir/settings.tcl
 # --------------------------------------------------------------
 # Routed design at one corner
 # --------------------------------------------------------------
+# The clock gates' arc condition is left out of this session's Liberty,
+# so that with scan_en held at 1 the flops behind the gates keep their
+# clock and count in the mean arrivals below.
+source [file join [file dirname [info script]] open_gate_liberty.tcl]
 define_corners $corner
 foreach liberty $::env(HANDOFF_LIBS) {
-  read_liberty -corner $corner $liberty
+  read_liberty -corner $corner [open_gate_liberty $liberty $::env(HANDOFF_LIBERTY_DIR)]
 }
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavor $threshold_flavors {
@@ -92,6 +96,61 @@ proc format_ps {value} {
   format %.2f $value
 }
 
+# Loads of scan_en through its buffer tree, by cell, pin and polarity
+proc scan_enable_loads {} {
+  set loads {}
+  set todo [list [list [get_nets scan_en] 0]]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net inverted
+    set todo [lrange $todo 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV)} $master]} {
+        set out [get_pins -of_objects $cell -filter "direction == output"]
+        lappend todo [list [get_nets -of_objects $out] [expr {$inverted ^ [string match INV* $master]}]]
+      } else {
+        dict incr loads "[regsub {x[0-9p]+_ASAP7_75t_\w+$} $master {}]/[get_property $pin lib_pin_name] inverted $inverted"
+      }
+    }
+  }
+  return $loads
+}
+
+# The tester's scan_en is held on the scan flops' SE pins rather than on
+# the port: a constant on a clock gate's SE makes a timer that reads the
+# kit's Liberty drop the gate's rising clock arc, which leaves every flop
+# behind a gate unclocked. This holds only while the scan flops and the
+# clock gates are all that scan_en drives, and none through an inversion.
+set scan_enable_port {set_case_analysis 1 [get_ports scan_en]}
+set scan_enable_pins {set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]}
+proc scan_enable_text {} {
+  set loads [scan_enable_loads]
+  set flops 0
+  set gates 0
+  dict for {load count} $loads {
+    switch -- $load {
+      "SDFH/SE inverted 0" { incr flops $count }
+      "ICG/SE inverted 0" { incr gates $count }
+      default { error "scan_en reaches $load ($count pins); only scan flops and clock gates are expected" }
+    }
+  }
+  set pins [llength [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]]
+  if {$pins != $flops || $flops == 0} {
+    error "scan_en reaches $flops scan flop SE pins, the filter selects $pins"
+  }
+  return [list \
+    "# The tester holds scan_en at 1. It drives the SE pins of" \
+    "# $flops scan flops and $gates clock gates, each without inversion, and is" \
+    "# held here on the flops' SE pins. On the gates' SE pins a constant 1" \
+    "# makes a timer that reads the kit's Liberty drop the gate's rising" \
+    "# clock arc (its falling arc carries the condition (ENA) + (!ENA * SE))," \
+    "# and the flops behind the gates lose their clock. The gates are open" \
+    "# with SE at 1 either way; their SE pins are left as unconstrained" \
+    "# endpoints, since scan_en has no input delay." \
+    $::scan_enable_pins]
+}
+
 set references {}
 set body {}
 set arrival_script_seen 0
@@ -126,6 +185,10 @@ foreach line [expand $mode_sdc] {
     set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
     set value [format_ps [expr {$budget + $sign * $arrival}]]
     lappend body [format "%-16s -clock %s -%s %8s %s" $command [dict get $ref clock] $side $value $targets]
+    continue
+  }
+  if {[string trim $line] eq $scan_enable_port} {
+    lappend body {*}[scan_enable_text]
     continue
   }
   if {![regexp {^\s*#} $line] && [regexp {\$|at_mean_arrival|mean_clock_arrival|\msource\M} $line]} {
