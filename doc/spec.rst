@@ -670,8 +670,12 @@ interface (section 3.3).
 
 The specification's limit is 3% static drop per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so the limit at the
-measured power is 3% / 1.25 = 2.4%, which is about 15 mV at 0.63 V. The block
-is one level fed directly from the bumps, so it takes the whole limit. Power is
+measured power is 3% / 1.25 = 2.4%, which is about 15 mV at 0.63 V. The
+bumps land on the block's own M9 straps, so its analysis starts at the bump
+landings and the limit is held against the drop from there to the cells.
+What drops above the landings, in the package and the bumps, is the chip's;
+the integration notes (section 7, Power) state how much of the 3% the block's
+figure leaves for it. Power is
 taken at SS from the activity of the sustained testbench run, with the macros
 at their estimated figures (section 4.1), so the power and the drop found are
 estimates as well.
@@ -774,8 +778,9 @@ The clk_core insertion delay is at most 350 ps to every register and macro
 clock pin. An insertion delay here is the mean of the early and late
 arrival of the rising edge, that is the arrival without OCV. The mesh and link port registers are clocked between 300 and 350
 ps, near the neighbours' 350 ps trees, so that neither side's hold depends on
-a tree that it cannot see. Every port register lies within the skew window of
-the mean arrival at the port registers, from which the port budgets count. The
+a tree that it cannot see. The port budgets count from the mean arrival of
+the clock at all the block's registers of that clock (macros and clock gates
+left out), and every port register lies within 30 ps of that mean. The
 macro clock pins are clocked about 40 ps, and at least 30 ps at FF, ahead of
 the mean arrival at the registers that feed them. The macros
 need 50 ps of input hold (55 ps derated, 63 ps with uncertainty), and a W3
