@@ -1,0 +1,213 @@
+=============================
+Sundew-OMB 1.0 release notes
+=============================
+
+Release 1.0 of ``sundew_omb``, the outbound MMIO bridge and posted-write
+packetizer of one root-complex port, is handed to chip integration as a
+routed block in ASAP7 at 1.1 GHz. The Sundew-OMB integration datasheet
+gives the views, clocks, budgets, resets, scan, power and limits that the
+chip team needs.
+
+1 Release
+=========
+
+The release is built from one commit, and run 12 gives the figures of
+these notes except where another run is named. The table identifies both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Block
+     - ``sundew_omb``, one flat level, ASAP7, clk_core at 1.1 GHz
+   * - Release
+     - 1.0 (make variable ``RELEASE``)
+   * - Commit
+     - b87cbc3
+   * - Run
+     - 12, ``make signoff`` from a clean checkout of that commit
+   * - Sign-off result
+     - SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt, levels
+       and faults not applicable), nine own checks and the hand-off trial
+       passed
+   * - RTL freeze
+     - commit 8b26ea3, unchanged since
+   * - Outline
+     - 177.822 x 118.530 um, fixed at RTL freeze
+
+Run 11 rebuilt the layout after changes to the flow and the constraints
+since run 10. Each register file now takes its clock from a buffer at the
+tap of the tree, and the root buffers are chosen to leave equal room at
+both ends of the clock window. Hold is repaired on the routed design to
+8 ps at every corner and mode, with 10 ps more in the shift mode on the
+scan inputs into hclk registers and on the capture paths from hclk into
+clk_core. Global routing repairs the slew of the ``scan_en`` tree again,
+and M4 to M7 keep some of their tracks in reserve. The functional bound on
+``rst_core_n`` now ends at the asynchronous register pins alone. The RTL
+did not change. Run 12 repeats run 11 on the release commit, whose changes
+since then touch only the hand-off constraints, the hand-off trial, the
+exception report's reading of the Liberty and documents. Its final DEF
+and routed netlist are byte for byte those of run 11 (equal SHA-256), and
+sign-off's record check compared its figures with those that run 11
+recorded and passed (17 of 17 items).
+
+2 Hand-off views
+================
+
+``make handoff`` writes the hand-off folder, and ``make handoff-check``
+times it in a plain OpenSTA session as an integrator would. The folder
+holds the following files:
+
+* ``sundew_omb.gds``, the routed layout.
+* ``sundew_omb.v``, the routed netlist.
+* ``sundew_omb.lef``, the abstract with the supply pins at the bump
+  landings, and ``sundew_omb.bumps.toml``, the landing points.
+* ``sundew_omb_SS.lib`` and ``sundew_omb_FF.lib``, timing models of the
+  functional mode.
+* ``sundew_omb_SS.spef`` and ``sundew_omb_FF.spef``, the parasitics.
+* ``sdc/func_SS.sdc``, ``sdc/func_FF.sdc``, ``sdc/shift_SS.sdc`` and
+  ``sdc/shift_FF.sdc``, standalone constraints of each mode and corner.
+* ``ir/sundew_omb_VDD_ir.png``, ``ir/sundew_omb_VSS_ir.png`` and
+  ``ir/sundew_omb_ir.txt``, the IR maps at 1.25 times the workload power,
+  marked as estimates.
+* ``MANIFEST.tsv``, the release, the commit and the SHA-256 of every file.
+
+3 Limits
+========
+
+The table gives each target of the specification against the figure of
+run 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Target
+     - Limit
+     - Run 12
+   * - Ingress throughput
+     - at least 35.0 GB/s
+     - 35.2 GB/s
+   * - Egress throughput
+     - at least 35.0 GB/s
+     - 35.2 GB/s
+   * - Early response, last W beat to BVALID
+     - at most 6 cycles
+     - 5 cycles (testbench, run 04)
+   * - Cells
+     - about 50,000 (limit 100,000)
+     - 50,654 cells at synthesis, 59,548 placed instances routed
+   * - Setup, functional mode, SS
+     - no negative slack
+     - +34.6 ps
+   * - Hold, functional mode, SS and FF
+     - no negative slack
+     - +5.9 ps (FF)
+   * - Setup and hold, shift mode, SS and FF
+     - no negative slack
+     - setup +1,748.6 ps (SS), hold +5.9 ps (FF)
+   * - clk_core insertion delay, registers and macros
+     - at most 350 ps at SS
+     - at most 340.6 ps (registers 302.1 to 340.6 ps)
+   * - Mesh and link port registers
+     - 300 to 350 ps at SS
+     - 306.2 to 324.0 ps
+   * - Macro clock pins ahead of their feeding registers
+     - at least 30 ps at FF
+     - 44.0 to 56.2 ps
+   * - SLVT share of cells
+     - at most 35%
+     - 5.1% (3,038 of 59,548 cells)
+   * - Outline
+     - 3:2 at 54% utilization
+     - 177.822 x 118.530 um, 53.99% (scan inserted, taps excluded)
+   * - Static IR drop per rail at 1.25 times the workload power
+     - at most 3% (2.4% at the workload's power)
+     - VDD 9.15 mV (1.45%), VSS
+       11.54 mV (1.83%), and
+       1.49% (9.37 mV) at 1x (sign-off), register-file power
+       estimated
+   * - Scan chains
+     - 16, the longest within 10% of the shortest
+     - 16 chains of 854 to 855 flops, shift simulation
+       passing on all 16 chains of the routed netlist
+   * - DRC and router markers
+     - none
+     - 0 and 0
+   * - Coverage and mutants
+     - 90% of lines and branches, 26 of 30 and 14 of 20 mutants
+     - 100% of lines and 100% of branches, 28 of 30 and 20 of 20 mutants caught
+
+4 Closed
+========
+
+The specification, the interface and the review of the plan, the protocol
+models, the RTL and its testbench are complete. Synthesis, floorplan,
+power grid, scan, clock tree, routing, ECO stage, fill and GDS run from a
+clean checkout with ``make signoff``, which also runs the whole sign-off,
+the project's own checks of the final layout and the hand-off trial. The
+timing exceptions are measured against their written reasons by ``make
+exception-report``. The hand-off views include standalone constraints for
+each mode and corner, the IR maps and a manifest.
+
+5 Open items and known weaknesses
+=================================
+
+None of the items below is a missed target. Each is a limit of the kit, of
+a model or of a check, or a margin that the chip team should know.
+
+* The thinnest timing margin of run 12 is +5.9 ps of hold at FF, in both
+  modes, on the scan link from ``u_gather.g_slot[0].stream_q[11]`` into
+  the SI pin of ``u_gather.g_slot[18].stream_q[11]``. The kit has one set
+  of RC rules, so FF hold has no minimum-RC corner. The routed repair
+  keeps 8 ps on the router's own extraction, which read this layout's FF
+  hold 2.2 ps better than sign-off.
+* The register files have typical-only timing, which both corners reuse
+  with a derate of 10%, and no characterized power. Their power is the
+  specification's estimate (1.6 mW for each 64x64 and 0.9 mW for each
+  32x46), so paths through them, the power and the IR figures are
+  estimates. They are empty cells in the GDS and black boxes in DRC and
+  LVS.
+* Sign-off's DRC deck checks a sample of the die's 10 um windows in each
+  run (44 of the die's 216), so not every window is known to have been
+  checked. The kit has no antenna rules.
+* The LVS check traces metal to the pins without extracting devices,
+  because the kit has no LVS deck.
+* The kit has one set of RC rules, so the SS and FF SPEF carry the same
+  RC. The hand-off SPEF comes from the router's extractor and held 10.8%
+  more net capacitance than sign-off's own on run 12's layout (82.30 pF
+  against 74.31 pF), so the hand-off timing is pessimistic in setup by
+  3.2 to 27.3 ps.
+* With ``scan_en`` held at 1 on a clock gate's SE pin, a timer that reads
+  the kit's clock gate views treats the condition of their falling arc as
+  met and sets their unconditional rising arc aside, which leaves the
+  flops behind the gates without a rising clock edge (12,117 of 13,685 on
+  run 11's netlist). Sign-off reads copies without that condition. The
+  hand-off shift SDCs hold ``scan_en`` on the scan flops' SE pins instead,
+  so that a plain timer with the kit's views clocks every register, and
+  the hand-off trial fails on any register without a rising clock edge.
+  A top that writes its own shift constraints must do the same. The
+  router's ECO stage kept every register clocked in the shift mode; this
+  was measured once on run 11's routed database, and no make target
+  repeats it.
+* The timing models cover the functional mode only, hold no power and
+  leave the derates of their delays to the top. They were read back on
+  one input and one output of each model, and no top-level timing with
+  them was run.
+* The LEF abstract was read as text only. No tool placed it or routed to
+  it, and a tool that does not let pin shapes cut through an obstruction
+  cannot reach the supply landings, which the M9 obstruction covers.
+* Sign-off was not run on the hand-off views themselves.
+* At-speed capture is not timed, and transition tests at 1.1 GHz are not
+  planned.
+* Two mutants survive in run 12, the same two as since run 04: one bit of
+  the order table's round-robin mask inverted, and the gather age's
+  saturation stuck at 1. Each changes only an order or a state that the
+  specification leaves free or never reaches.
+* The protocol models were run alongside the RTL of the gather unit rather
+  than before it.
+* About 290 flops (2% of the flops of run 10's netlist) load only now and
+  then and could be behind a clock gate. The RTL is frozen, so they stay
+  as they are, and their power saving was not estimated.
