@@ -12,8 +12,9 @@ Every port of ``sundew_omb`` is sampled or launched at the rising edge of its
 clock. A budget is the external delay, input delay for an input and output
 delay for an output, counted from the mean arrival of the clock at the
 block's registers (macros and clock gates left out), with a minimum of 0.
-The port registers are clocked within 30 ps of that mean. Every output comes straight from a flop. The
-control outputs have the reset values given in the table. The data outputs
+The port registers are clocked within 5% of the period of that mean.
+Every output comes straight from a flop. The control outputs have the
+reset values given in the table. The data outputs
 (``mesh_bid``, ``mesh_bresp``, ``rc_data``, ``rc_be``, ``rc_hdr`` and
 ``ahb_hrdata``) are undefined while their valid is low. A valid/ready pair
 transfers when both are high at an edge.

@@ -461,8 +461,8 @@ Mode       Clocks                        scan_en    test_mode    Resets
 =========  ============================  =========  ===========  ===========
 
 The values of ``scan_en`` and ``test_mode`` are set by case analysis in both
-modes. In ``shift`` only the scan chains are timed, against the tester budget
-of section 15.3.
+modes. In ``shift`` the scan chains are timed against the tester budget of
+section 15.3, and the functional D paths at 10 ns as well (section 15.4).
 
 11 Resets
 =========
@@ -780,7 +780,8 @@ arrival of the rising edge, that is the arrival without OCV. The mesh and link p
 ps, near the neighbours' 350 ps trees, so that neither side's hold depends on
 a tree that it cannot see. The port budgets count from the mean arrival of
 the clock at all the block's registers of that clock (macros and clock gates
-left out), and every port register lies within 30 ps of that mean. The
+left out), and every port register lies within 5% of the period of that
+mean (45 ps for clk_core), which sign-off checks at every corner. The
 macro clock pins are clocked about 40 ps, and at least 30 ps at FF, ahead of
 the mean arrival at the registers that feed them. The macros
 need 50 ps of input hold (55 ps derated, 63 ps with uncertainty), and a W3
@@ -934,10 +935,12 @@ Clock gate enables                     ``func`` at speed; in ``shift`` the gates
 At-speed capture (launch on capture)   not timed as a mode
 =====================================  ==========================================
 
-The hold margin of the D paths from hclk to clk_core is the thinnest of
-``shift``. The layout keeps 10 ps in hand on them, as on the scan inputs
-into hclk registers (section 14). Transition tests at 1.1 GHz are not
-planned, so launch on capture across the two clocks is not timed.
+The layout keeps 10 ps of hold in hand on the D paths from hclk to
+clk_core, as on the scan inputs into hclk registers (section 14). Sign-off
+read the thinnest of them at +16.2 ps at FF in run 12, and the thinnest
+hold of ``shift`` on a scan link inside clk_core, which ``func`` times as
+well. Transition tests at 1.1 GHz are not planned, so launch on capture
+across the two clocks is not timed.
 
 16 Verification
 ===============
