@@ -119,6 +119,24 @@ the standard-cell area after the stage, macros apart.
      - 0
      - 0
      - 9,556
+   * - 11
+     - c8cc7c1
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +34.6
+     - 0
+     - +5.9 func, +5.9 shift (FF)
+     - 0
+     - 0
+     - 9,563
+   * - 12
+     - b87cbc3
+     - release 1.0, make signoff from a clean checkout, SIGNOFF PASS
+     - +34.6
+     - 0
+     - +5.9 func, +5.9 shift (FF)
+     - 0
+     - 0
+     - 9,563
 
 2 Records
 =========
@@ -140,11 +158,18 @@ the standard-cell area after the stage, macros apart.
   met, and the clock tree trials before it.
 * 10: ``10_clean_checkout_signoff.rst``, ``make signoff`` from a clean
   checkout, with SIGNOFF PASS.
+* 11: ``11_release_signoff.rst``, ``make signoff`` from a clean checkout
+  after the clock window and hold margin changes, with SIGNOFF PASS and
+  one own check failing on a stale prediction.
+* 12: ``12_release_signoff.rst``, ``make signoff`` from a clean checkout
+  of the release 1.0 commit, with the exceptions, worst paths, cells,
+  clock gating and hand-off trial of the routed layout.
 
-The layout picture ``sundew_omb_final.png`` is made by ``make layout``
-(``flow/picture.tcl``) from run 09 and scaled to 640 pixels with eight
-colours, as ``sundew_omb_placed.png`` was from run 04. The IR maps
-``sundew_omb_VDD_ir.png`` and ``sundew_omb_VSS_ir.png`` are those of
-``make ir-maps`` in run 09, scaled to 480 pixels. ``make run-pictures``
-writes all three. Macros are drawn as
-outlined blocks and the standard cells grey.
+The layout picture ``sundew_omb_final.png`` is drawn by ``make
+run-pictures`` (``scripts/layout_picture.py``) from the final DEF of run
+12, with the macros by kind, the pin edges, the M9 straps and the bumps.
+``sundew_omb_placed.png`` is the placed layout of run 04, drawn by the
+layout flow's picture step and scaled to 640 pixels with eight colours.
+The IR maps ``sundew_omb_VDD_ir.png`` and ``sundew_omb_VSS_ir.png`` are
+those of ``make ir-maps`` in run 12, scaled to 480 pixels by ``make
+run-pictures``.
