@@ -11,6 +11,8 @@ EQUIV_THREADS  := 4
 
 SYNTH          := gatesyn
 PNR            := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+# The routed repair of the ECO stage is the router's own command
+ECO_REPAIR_HOOK := tools/eco_repair.tcl
 SIM            := poppy
 EQUIV          := eqcheck
 TCLSH          := tclsh
