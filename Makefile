@@ -69,6 +69,9 @@ endif
 
 -include model/murphi/model.mk
 
+# Release 1.1, built as an ECO on the routed database of release 1.0
+include eco/eco.mk
+
 .PHONY: synth equiv early floorplan-check xcheck signoff-ci ci signoff clean
 
 synth: $(SYNTH_NETLIST)
@@ -107,11 +110,13 @@ early: $(PLACED_DEF) $(MACRO_VIEWS)
 # SIGNOFF_ARGS = --record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
+# Release 1.0 first, then release 1.1 from its ECO (eco/eco.mk).
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MACRO_VIEWS) $(BUMP_SOURCES) handoff-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------
@@ -256,7 +261,12 @@ ir-maps: $(IR_DIR)/ir_drop.txt
 BREAKDOWN       = $(PYTHON) scripts/cell_breakdown.py
 BREAKDOWN_BAD   := tests/cases/cell_breakdown_bad
 
-cell-breakdown: $(FINAL_DEF) $(SYNTH_NETLIST)
+# A functional ECO compares against the released synthesized netlist and
+# names the cells of its patch (eco/eco.mk).
+BREAKDOWN_SYNTH ?= $(SYNTH_NETLIST)
+BREAKDOWN_ARGS  ?=
+
+cell-breakdown: $(FINAL_DEF) $(BREAKDOWN_SYNTH)
 	@mkdir -p $(CHECK_DIR)
 	@for case in bad:'falls in no class' truncated:'no COMPONENTS section'; do \
 	  layout=tests/cases/cell_breakdown_$${case%%:*}.def; \
@@ -265,7 +275,7 @@ cell-breakdown: $(FINAL_DEF) $(SYNTH_NETLIST)
 	  grep -q "FAIL.*$${case#*:}" $(CHECK_DIR)/cell_breakdown_bad.txt || { echo "the cell breakdown missed '$${case#*:}' in $$layout"; exit 1; }; \
 	  echo "cell breakdown fails its bad case: $$(tail -1 $(CHECK_DIR)/cell_breakdown_bad.txt)"; \
 	done
-	$(BREAKDOWN) --def $(FINAL_DEF) --synth $(SYNTH_NETLIST) --out $(CHECK_DIR)/cell_breakdown.tsv | tee $(CHECK_DIR)/cell_breakdown.txt
+	$(BREAKDOWN) --def $(FINAL_DEF) --synth $(BREAKDOWN_SYNTH) $(BREAKDOWN_ARGS) --out $(CHECK_DIR)/cell_breakdown.tsv | tee $(CHECK_DIR)/cell_breakdown.txt
 
 # Flops behind clock gates by unit, traced through the routed netlist
 GATING_CHECK    = $(PYTHON) scripts/clock_gating.py $(addprefix --lef ,$(SCAN_LEFS)) \
@@ -286,7 +296,7 @@ clock-gating: $(FINAL_NETLIST)
 # Continuous integration
 # ------------------------------------------------------------
 # Each step runs in order; the first that fails ends the run.
-CI_STEPS       := signoff-ci xcheck synth place equiv early floorplan-check
+CI_STEPS       := signoff-ci eco-signoff-ci xcheck synth place equiv early floorplan-check
 
 ci:
 	@passed=0; failed=0; \

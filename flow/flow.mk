@@ -57,6 +57,11 @@ $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/.$(1).inputs
 $(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).odb ;
 endef
 
+# LAYOUT_STAGES = 0 leaves the stages out, for a make that only checks
+# a database built elsewhere (the ECO of eco/eco.mk).
+LAYOUT_STAGES   ?= 1
+
+ifeq ($(LAYOUT_STAGES),1)
 $(eval $(call layout_stage,1_floorplan,floorplan.tcl,,))
 $(eval $(call layout_stage,2_scan_insert,scan_insert.tcl,1_floorplan,))
 $(eval $(call layout_stage,3_pdn,pdn.tcl,2_scan_insert,flow/bumps.tcl))
@@ -73,6 +78,7 @@ LAYOUT_ECO      ?= 1
 ROUTED_STAGE    := $(if $(filter 1,$(LAYOUT_ECO)),9_eco,9_drt)
 $(eval $(call layout_stage,9_eco,eco.tcl,9_drt,$(LAYOUT_REPORTING),$$(CORNER_ENV)))
 $(eval $(call layout_stage,10_finish,finish.tcl,$(ROUTED_STAGE),$(LAYOUT_REPORTING),$$(CORNER_ENV)))
+endif
 
 $(PLACED_DEF): $(LAYOUT_DIR)/6_repair.odb
 	cp $(LAYOUT_DIR)/6_repair.def $@
@@ -128,8 +134,10 @@ $(LAYOUT_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	test -s $@
 
 # Landing points of the present outline for sign-off; the file is committed
+ifeq ($(LAYOUT_STAGES),1)
 $(BUMP_SOURCES): $(LAYOUT_DIR)/3_pdn.odb
 	cmp -s $(BUMP_BUILT) $@ || cp $(BUMP_BUILT) $@
+endif
 
 bumps: $(BUMP_SOURCES)
 

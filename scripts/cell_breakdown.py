@@ -27,6 +27,7 @@ CLASSES = [
     ("decap",                        "physical",  r"DECAP_.*",                            r"DECAP\w+",                    False),
     ("tap cells",                    "physical",  r"TAP_TAPCELL_ROW_.*",                  r"TAPCELL_\w+",                 False),
     ("end cells",                    "physical",  r"PHY_EDGE_ROW_.*",                     r"TAPCELL_\w+",                 False),
+    ("functional ECO cells",         "eco",       r".*",                                  r".*",                          True),
     ("scan flops",                   "synthesis", r".*",                                  r"SDFH\w+",                     True),
     ("flops outside scan",           "synthesis", r".*",                                  r"DFF\w+",                      True),
     ("clock gates",                  "synthesis", r".*",                                  r"ICG\w+",                      True),
@@ -50,6 +51,7 @@ ORIGINS = {
     "repair":    "design and timing repair",
     "clock":     "clock tree stage",
     "scan":      "scan stitching",
+    "eco":       "functional ECO patch",
 }
 
 
@@ -105,7 +107,7 @@ def size_and_flavour(master):
     return match.group(1), match.group(2) or "", match.group(3)
 
 
-def classify(components, synthesis):
+def classify(components, synthesis, added=frozenset()):
     rules = [(label, origin, re.compile(name), re.compile(master), counted)
              for label, origin, name, master, counted in CLASSES]
     members = collections.defaultdict(list)
@@ -113,6 +115,8 @@ def classify(components, synthesis):
     for name, master in components:
         for label, origin, name_rule, master_rule, _ in rules:
             if not (name_rule.fullmatch(name) and master_rule.fullmatch(master)):
+                continue
+            if (origin == "eco") != (name in added):
                 continue
             if origin == "synthesis" and name not in synthesis:
                 continue
@@ -163,16 +167,26 @@ def main():
     parser = argparse.ArgumentParser(description="routed instances by origin, against the synthesized netlist")
     parser.add_argument("--def", dest="def_path", type=pathlib.Path, required=True)
     parser.add_argument("--synth", type=pathlib.Path, required=True, help="synthesized netlist")
+    parser.add_argument("--added", type=pathlib.Path,
+                        help="cells that a functional ECO added, one name a line, as the DEF names them")
     parser.add_argument("--out", type=pathlib.Path, help="TSV to write")
     arguments = parser.parse_args()
     try:
         components = read_components(arguments.def_path)
         synthesis = read_synthesis(arguments.synth)
+        added = frozenset()
+        if arguments.added:
+            added = frozenset(line.strip().replace("\\", "") for line in arguments.added.read_text().splitlines() if line.strip())
+            if not added:
+                raise Unreadable(f"{arguments.added} names no cell")
+            missing = added - {name for name, _ in components}
+            if missing:
+                raise Unreadable(f"{len(missing)} cells of {arguments.added} are not in the layout, such as {sorted(missing)[0]}")
     except (Unreadable, OSError) as error:
         print(f"FAIL cell breakdown cannot run: {error}")
         return 1
 
-    members, unclassified = classify(components, synthesis)
+    members, unclassified = classify(components, synthesis, added)
     if unclassified:
         for name, master in unclassified[:10]:
             print(f"FAIL {name} ({master}) falls in no class")
