@@ -134,8 +134,9 @@ byte.
 
 Every accepted AW receives exactly one response with its own ID. The write is
 answered late when its region is of type nGnRnE or ``mesh_awcache[0]`` is 0,
-and early otherwise. An errored write is answered like an early write, whatever
-its region.
+and early otherwise. In release 1.1 a write is also answered late when its
+region has LATE set (section 5.2); release 1.0 has no LATE bit. An errored
+write is answered like an early write, whatever its region.
 
 An early response is issued once the write's last beat has been accepted by
 the gather stage, when its data is committed to a line. A late response is
@@ -301,6 +302,7 @@ Offset         Name            Access  Bits   Reset  Function
 0x10C + 0x20n  LIMIT_HI        RW      15:0   0      region n limit, address bits 47 to 32
 0x110 + 0x20n  ATTR            RW      0      0      VALID
 0x110 + 0x20n  ATTR            RW      2:1    0      TYPE, 0 nGnRnE, 1 nGnRE, 2 nGRE, 3 GRE
+0x110 + 0x20n  ATTR            RW      3      0      LATE, release 1.1 only (section 5.2)
 0x110 + 0x20n  ATTR            RW      13:8   0      EP_BASE, first endpoint of the region
 0x110 + 0x20n  ATTR            RW      18:16  0      EP_BITS, address bits that select the endpoint
 0x110 + 0x20n  ATTR            RW      29:24  0      EP_SHIFT, lowest of those address bits
@@ -323,6 +325,28 @@ address. The endpoint is
 
 so EP_BITS values 6 and 7 select the same endpoints, and an EP_SHIFT above 47
 selects EP_BASE alone.
+
+Release 1.1 adds LATE, ATTR bit 3. A write whose start address matches a
+region with LATE set is answered late, as a write with ``mesh_awcache[0]`` at 0
+is (section 2.4): its response waits until beat 1 of every line that its beats
+opened has been on the link, and its beats never gather, so they open lines of
+their own. The region's TYPE still decides the order of its lines (section
+3.5) and the type in their headers. LATE changes nothing for a region of type
+nGnRnE, for an errored write, or for a region that a lower-numbered region
+overlaps, since the lowest matching region gives every attribute. With LATE
+at 0 a region behaves as in release 1.0, the early-response bound included.
+Release 1.0 reads ATTR bit 3 as 0 and ignores a 1 written to it, so software
+can tell the releases apart by writing LATE and reading it back.
+
+A write takes LATE from its region at the region lookup, together with TYPE
+and the endpoint, and keeps it to its response. VALID, TYPE and LATE lie in one
+register, so one write changes them together. Section 7 gives the outcome for
+writes in flight when LATE changes. Setting LATE does not make earlier writes
+late: a write looked up before the change keeps an early response, and its
+lines may still be open or waiting for a credit after later late writes have
+been answered. Software that needs every earlier write of the region to have
+left waits for their lines as well, for example by reading STATUS until
+bit 16 is 1, which it is only once no write and no line is held in the block.
 
 5.3 Counters and status
 -----------------------
@@ -475,6 +499,16 @@ resource, or states that their order is free.
        AW use the same one. Lines already open keep their endpoint and type.
        The fields of a region are written one register at a time, so an AW
        can meet a mix of old and new fields unless VALID is cleared first.
+   * - LATE written with writes of its region in flight (release 1.1)
+     - As for any region write: an AW handshaken after the write completes is
+       answered as the new value asks, an earlier AW as the old or the new
+       one, and the whole write, every beat and its response, as one value.
+       A write taken as late is answered after its lines have left, even when
+       LATE is cleared before that; a write taken as early is answered early,
+       and its beats keep gathering, even when LATE is set before its last
+       beat. A late beat to the line address of an open gathering line closes
+       that line and opens its own, which leaves after it (section 3.4); a
+       gathering beat never merges into a line that a late beat opened.
    * - CREDITS write with lines in flight
      - From the completion of the write, a line starts only while the lines
        in flight are fewer than the new value. Before it, either value

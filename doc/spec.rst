@@ -1010,3 +1010,93 @@ endpoint (section 5). The pipeline model shows that candidates reloaded
 only on a miss can leave a beat waiting in W2 for good, which is why both
 candidates are refilled from the free search. What each model leaves out
 is stated beside the models.
+
+17 Release 1.1
+==============
+
+17.1 Region attribute LATE
+--------------------------
+
+Release 1.1 adds one function to release 1.0: ATTR bit 3 of each region
+becomes LATE (Sundew-OMB interface, sections 2.4, 5.2 and 7). The reason is
+ordering across bridges. The chip's eight bridges are not ordered with each
+other, and a barrier waits only for responses, so a driver that must know
+that its write to one root port has left the bridge before it writes through
+another one needs a late response. With LATE, platform firmware gives it per
+region, and the driver keeps the passing of nGRE and GRE lines that a
+remapping to nGnRnE would cost.
+
+Each region gains one flop, written and read with the other ATTR fields and
+cleared by the core reset with them. At the region lookup in A1 (section 3.1)
+the write's Bufferable flag becomes ``mesh_awcache[0]`` AND NOT the LATE of
+the selected region, the lowest-numbered match. From there the write is
+handled as a write with ``mesh_awcache[0]`` at 0: A2 sets its late flag when
+its response is OKAY, its beats do not gather (section 5.1), and its response
+entry waits for its lines (section 7). Nothing else changes, the early
+response of 5 cycles included.
+
+A write samples LATE once, at its lookup, with TYPE and the endpoint, and
+keeps the value in its AW queue entry, its beats and its response entry.
+The register write reaches the region table through the register bridge and
+completes on AHB only after the core has applied it (section 9), so an AW
+handshaken after its completion is looked up with the new value. An AW that
+waits in A0 or A1 when the value changes takes the old or the new one. The
+table gives the outcome for a write in flight.
+
+==================================  ===========================================
+Stage of the write when LATE        Outcome
+changes
+==================================  ===========================================
+AW not yet looked up                answered as the new value asks
+looked up, beats still arriving     answered as the value it sampled; its later
+                                    beats gather or not by that value
+beats all accepted, lines open or   answered as the value it sampled; a late
+waiting for credits                 write still waits for its lines
+response ready or issued            unchanged
+==================================  ===========================================
+
+Release 1.0 reads ATTR bit 3 as 0 and ignores writes to it.
+
+17.2 Protocol models
+--------------------
+
+The models of section 16.2 need no change. The message model draws the kind
+of every write freely among GRE early, nGRE late, nGnRE early and nGnRnE late,
+and takes a late GRE write as an nGRE late one and a late nGnRE write as an
+nGnRnE one, since late beats do not gather and the two types of each pair
+order alike. A write of a region with LATE set is therefore one of the kinds
+that the models already draw, in any mix and at any time, which covers LATE
+changing under traffic. They were not run again for release 1.1.
+
+17.3 Built as an ECO
+--------------------
+
+Release 1.1 is made on the routed database of release 1.0, before fill, and
+no cell of release 1.0 moves. ``eco/`` holds the change as patches of the RTL,
+the reference model, the testbench and the exception predictions, which make
+applies to copies under ``build/eco1/src``; the checkout keeps release 1.0.
+The patched RTL is synthesized as it stands, and its netlist is the reference
+of the ECO's equivalence.
+
+``scripts/eco_patch.py`` derives the change from the two synthesized
+netlists. It gives every net a signature by simulating 16,384 random patterns
+from the register outputs, macro outputs and input ports, with ``scan_en`` at
+0, finds the registers whose next state differs and the new registers, and
+builds the cone of each in the patched netlist against the routed netlist of
+release 1.0: a net whose function the layout already has, or has inverted, is
+taken from it, and every other gate is new. The equivalence of sign-off then
+proves the result against the patched netlist, so a signature that matched by
+chance would fail there. ``flow/eco1.tcl`` applies the patch, removes the
+gates of release 1.0 that drive nothing afterwards, places the new cells in
+free sites at the mean of their neighbours with every cell of release 1.0
+locked, stitches each new register into a chain just ahead of the nearest
+scan flop of its clock, routes the touched nets, repairs setup and hold in
+both modes with the cells of release 1.0 held in place and size, fills the
+rows and writes the views. The run record of release 1.1 gives the cells
+that this takes.
+
+The ECO also raises hold at FF to at least +10 ps in both modes at sign-off,
+against +5.9 ps in release 1.0, since the kit has one RC set and hold inside
+a block can read several picoseconds worse in flat timing at the top. The
+repair aims at +14 ps, since sign-off read hold 2.1 to 2.5 ps below the
+router's extraction on these layouts. Every other limit is release 1.0's.
