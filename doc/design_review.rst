@@ -103,3 +103,97 @@ power is an estimate. Sixteen chains of
 about 830 flops meet the scan target, and the SLVT share stays within its
 limit. The throughput limit of 35.0 GB/s is 0.6% below the peak of 35.2 GB/s,
 so one lost cycle in 176 fails it.
+
+Release 1.1 change review
+=========================
+
+The change of release 1.1, the region attribute LATE (Sundew-OMB
+specification, section 17), was reviewed in the same way by working
+concrete cases through it from the requirements and the change alone:
+a late GRE write against an open line of its stream and address, LATE
+changed under traffic, each reset alone with late writes in flight, and
+the response unit's 32 entries all late under zero credits. The table
+gives findings L1 to L20 with the same columns. The review found no
+deadlock with all 32 entries late, provided credits return. Where the fix
+is "none needed", the design of release 1.0 already gives the outcome,
+and the datasheet now states it for LATE.
+
+===  ==============================================  ========  ======================================  ==============================
+ID   Failing case                                    Severity  Fix                                     Covered by
+===  ==============================================  ========  ======================================  ==============================
+L1   The requirements tie the early response to the  moderate  The change redefines the early class    ``late_response``: each type
+     region's type, and E regions answer within 6              for release 1.1: the 6-cycle bound      with LATE clear (5 cycles) and
+     cycles, but a GRE region with LATE set answers            holds for OKAY writes of regions other  set
+     late.                                                     than nGnRnE with LATE clear and
+                                                               ``mesh_awcache[0]`` set (interface
+                                                               2.4, 5.2).
+L2   A late write of one ID delays an early write    moderate  None needed: responses keep AW order    ``late_response``,
+     of the same ID behind it past 6 cycles.                   per ID only, and the bound already      ``late_full``: early writes
+                                                               excludes an older outstanding response  wait only behind late writes
+                                                               of the same ID (interface 2.4); other   of their own ID
+                                                               IDs pass.
+L3   A gathering line could take an early beat       serious   None needed: a non-gathering beat       ``late_response``: a late beat
+     younger than a late line queued behind it at              closes the open gathering line of its   closing an open gathering
+     the same address, so older bytes would reach              address (interface 3.4), so a later     line; ``late_change``
+     the device last.                                          early beat opens a new line behind the
+                                                               late one. Stated for LATE in interface
+                                                               section 7.
+L4   The closing of a gathering line that a late     moderate  None needed: the late beat closes that  ``late_response``
+     line waits behind was not stated, so the late             line at once (interface 3.4), and it
+     response could wait for the timeout.                      leaves ahead of the late line.
+L5   An early beat could merge into a line that a    moderate  None needed: beats of a non-gathering   ``late_change``: writes taken
+     late write opened, holding the late response              write form lines of their own and no    as early and late around each
+     for the timeout.                                          gathering beat merges into them         change
+                                                               (interface 3.4, 7).
+L6   Whether late beats open one line per write or   moderate  Per write, as for ``mesh_awcache[0]``   ``late_response``: line counts
+     per beat was not defined.                                 at 0: the beats of one late write in    of GRE writes with LATE clear
+                                                               one line form one line (interface       and set
+                                                               3.4); separate writes open separate
+                                                               lines. FIXED bursts get SLVERR.
+L7   An AW after the AHB write's end could be        moderate  None needed: the AHB data phase of a    ``late_change``: held probe
+     looked up before the core applies it and take             register write ends only after the      write after each change
+     the old LATE.                                             core has applied it (specification 9,   answered as the new value
+                                                               17.1).
+L8   Setting LATE does not cover early writes        moderate  Stated in interface 5.2, with STATUS    not covered by a run; the
+     looked up before it, whose lines may still be             bit 16 as the way to wait for the       datasheet states it
+     open.                                                     bridge to drain.
+L9   The reset of the new flop was not shown.        moderate  LATE is a field of the region entry,    ``late_core_reset``: ATTR
+                                                               which the core reset clears whole.      reads 0 after the reset;
+                                                                                                       ``registers``
+L10  An ATTR write cut by a core reset could be      moderate  None needed: the outcome of interface   ``core_reset_handshake``
+     applied to a reset table, or the access could             section 6 holds for every register,     (release 1.0),
+     be answered while the core is in reset.                   and no write is applied after the       ``late_core_reset``
+                                                               reset.
+L11  An ATTR write cut by an AHB reset could apply   moderate  None needed: the bridge's held data     ``ahb_reset`` (release 1.0),
+     a mix of old and new fields, or the first                 has no reset and the write is applied   ``late_ahb_reset``: reset in
+     access after it could take a stale                        whole or not at all (interface 6).      every hclk cycle of an ATTR
+     acknowledge.                                                                                      write that changes LATE
+L12  If the Bufferable flag fed a header bit or a    minor     None needed: the flag feeds only the    ``late_response``: headers
+     counter, LATE would change what the link or               late flag; the header type is the       checked by the model
+     the counters show.                                        region's TYPE.
+L13  The delay from the last line's beat 1 to        minor     Specification 3.3 gives 2 cycles; the   every run: the model checks
+     BVALID of a late write was not given.                     interface keeps the bound as a later    late responses against the
+                                                               cycle.                                  link; 2 cycles measured
+L14  An error found after the lookup would leave     minor     None needed: every error is decided at  ``errors`` (release 1.0)
+     the response class unclear.                               the lookup (interface 2.2), and
+                                                               errored writes are answered early.
+L15  LATE has no effect on nGnRnE regions or where   none      Stated in interface 5.2.                ``late_response``: nGnRnE
+     a lower region overlaps, yet reads back 1.                                                        region with LATE set and clear
+L16  What a late write of zero-strobe beats waits    minor     None needed: every accepted beat goes   ``mixed``: zero-strobe beats,
+     for was not stated.                                       into exactly one line (interface 3.4),  early and late
+                                                               so zero-strobe beats open lines and
+                                                               the response waits for them.
+L17  The LATE term lengthens the lookup path in A1.  minor     None needed: the lookup is registered   sign-off slack: this path is
+                                                               in A1; the term joins the region        the worst setup path of
+                                                               select there.                           release 1.1 (run record 13)
+L18  Firmware that wrote 1 to reserved bit 3 on      minor     Release 1.0 ignores the bit and reads   ``late_response``: ATTR bit 3
+     release 1.0 now sets LATE.                                it as 0, so software tells the          read back
+                                                               releases apart by writing and reading
+                                                               it (interface 5.2).
+L19  Late entries hold response entries until their  minor     None needed: interface section 7        ``late_full``: 35 late writes
+     lines leave, which slows AW acceptance for                states the 35 writes without a          outstanding under zero
+     every region.                                             response for all regions.               credits, then drained
+L20  The change needs its datasheet text, model      minor     Interface 2.4, 5.2 and 7,               this review, ``make signoff``
+     statement and tests.                                      specification 17, eco patches of the    of release 1.1
+                                                               bench and model.
+===  ==============================================  ========  ======================================  ==============================

@@ -14,3 +14,18 @@ sundew_omb,setup_slack_ns,0.034613
 sundew_omb,synth_cells,50654
 sundew_omb,timed_endpoints,58674
 sundew_omb,wire_length_um,459383
+sundew_omb_eco1,bench_egress_gbps,35.2
+sundew_omb_eco1,bench_ingress_gbps,35.2
+sundew_omb_eco1,cell_area_um2,9829.37
+sundew_omb_eco1,core_area_um2,20441.8
+sundew_omb_eco1,die_area_um2,21077.2
+sundew_omb_eco1,excepted_endpoints,27766
+sundew_omb_eco1,exceptions,12
+sundew_omb_eco1,hold_slack_ns,0.01199
+sundew_omb_eco1,max_delays_ns,3.409
+sundew_omb_eco1,period_ns,0.909
+sundew_omb_eco1,power_mw,29.8574
+sundew_omb_eco1,setup_slack_ns,0.028707
+sundew_omb_eco1,synth_cells,50716
+sundew_omb_eco1,timed_endpoints,58738
+sundew_omb_eco1,wire_length_um,473685
