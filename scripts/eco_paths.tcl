@@ -30,8 +30,11 @@ proc section {title args} {
   }
   puts $::out "\n## $title"
   puts $::out [format "slack %.2f ps" [get_property [lindex $paths 0] slack]]
-  with_output_to_variable text {
-    report_checks {*}$args -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew}
+  sta::redirect_string_begin
+  report_checks {*}$args -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew}
+  set text [sta::redirect_string_end]
+  if {![string match *Startpoint* $text]} {
+    error "no path report for '$title'"
   }
   puts $::out $text
 }
