@@ -606,3 +606,64 @@ checked.
   model only, and no top-level timing with them was run. The LEF abstract
   was read as text, and no tool placed it or routed to it. Sign-off was
   not run on the hand-off views.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the region attribute LATE, ATTR bit 3 of each region
+(Sundew-OMB interface, sections 2.4, 5.2 and 7; Sundew-OMB specification,
+section 17). A write of a region with LATE set is answered after its lines
+have left on the link. Release 1.0 reads the bit as 0 and ignores writes to
+it, so firmware finds the release by writing LATE and reading it back.
+Firmware that wrote 1 to bit 3 on release 1.0 sets LATE on release 1.1.
+
+Release 1.1 is a functional ECO on the routed database of release 1.0: no
+cell of release 1.0 moved, 126 cells were added for the change and 3,424
+for setup and hold repair, and 20 gates of release 1.0 were removed (the
+run record of run 13). The outline, the pins, the bumps and the power grid
+are release 1.0's. ``make signoff`` writes the views of release 1.1 to
+``build/eco1/handoff`` with the same files as section 1, and runs the trial
+of section 1.1 on them.
+
+The table lists what the integrator redoes when moving from release 1.0 to
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - View
+     - Changed
+     - To redo
+   * - ``sundew_omb.v``
+     - yes
+     - read the new netlist; 3,530 more placed cells, 16 more scan flops
+   * - ``sundew_omb_SS.lib``, ``sundew_omb_FF.lib``
+     - yes
+     - time the top again with the new models
+   * - ``sundew_omb_SS.spef``, ``sundew_omb_FF.spef``
+     - yes
+     - read the new parasitics for flat timing
+   * - ``sdc/*.sdc``
+     - yes, the reference arrivals
+     - use the new files; the budgets are release 1.0's
+   * - ``sundew_omb.gds``
+     - yes
+     - merge the new GDS
+   * - ``sundew_omb.lef``, ``sundew_omb.bumps.toml``
+     - no, except the release and commit in the header comment
+     - nothing; pins, obstructions and bump landings are unchanged
+   * - ``ir/*``
+     - yes
+     - read the new maps; the drop per rail is within 0.01 points of
+       release 1.0's
+   * - Scan chains
+     - yes
+     - take the new chains into the test program: the 16 new flops lie
+       in chain 3 (860 flops) and chain 4 (865), the others are unchanged
+       (854 to 855)
+
+Hold at FF is +12.0 ps in both modes in release 1.1, against +5.9 ps in
+release 1.0, so the block keeps more of the margin that flat timing at the
+top takes. The worst setup path is the new lookup term of the AW path, at
++28.7 ps at SS (release 1.0: +34.6 ps from ``mesh_bready``).

@@ -1,6 +1,6 @@
-=============================
-Sundew-OMB 1.0 release notes
-=============================
+=========================
+Sundew-OMB release notes
+=========================
 
 Release 1.0 of ``sundew_omb``, the outbound MMIO bridge and posted-write
 packetizer of one root-complex port, is handed to chip integration as a
@@ -211,3 +211,122 @@ a model or of a check, or a margin that the chip team should know.
 * About 290 flops (2% of the flops of run 10's netlist) load only now and
   then and could be behind a clock gate. The RTL is frozen, so they stay
   as they are, and their power saving was not estimated.
+
+6 Release 1.1
+=============
+
+Release 1.1 adds the region attribute LATE, ATTR bit 3 of each region
+(Sundew-OMB interface, sections 2.4, 5.2 and 7; Sundew-OMB specification,
+section 17). It is built as a functional ECO on the routed database of
+release 1.0, and ``make signoff`` builds and signs off both releases, 1.0
+first. The views of release 1.1 are in ``build/eco1/handoff``, and section
+11 of the integration datasheet lists what the chip team redoes. The table
+identifies the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Level name in sign-off
+     - ``sundew_omb_eco1``, with the limits of ``sundew_omb``; the top
+       module stays ``sundew_omb``
+   * - Release
+     - 1.1 (``RELEASE`` of the ECO's hand-off)
+   * - Commit and run
+     - 4d345f3, run 13, ``make signoff`` from a clean checkout of that
+       commit, which built and signed off both releases
+   * - Change
+     - 16 flops and 110 gates added, 20 gates of 1.0 removed, 3,424
+       buffers of setup and hold repair, no cell of release 1.0 moved or
+       resized
+   * - Hold target of the ECO
+     - at least +10 ps at FF in both modes
+
+The table gives each target of release 1.1 against release 1.0. The figures
+of release 1.1 come from run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit
+     - Release 1.0 (run 12)
+     - Release 1.1 (run 13)
+   * - Throughput in and out
+     - at least 35.0 GB/s
+     - 35.2 and 35.2 GB/s
+     - 35.2 and 35.2 GB/s
+   * - Early response with LATE clear
+     - at most 6 cycles
+     - 5 cycles
+     - 5 cycles; late response 2 cycles after the last line's beat 1
+   * - Setup, functional mode, SS
+     - no negative slack
+     - +34.6 ps
+     - +28.7 ps
+   * - Hold, both modes, FF
+     - no negative slack; ECO at least +10 ps
+     - +5.9 ps
+     - +12.0 ps
+   * - Setup, shift mode, SS
+     - no negative slack
+     - +1,748.6 ps
+     - +1,727.0 ps
+   * - clk_core registers at SS
+     - at most 350 ps
+     - 302.1 to 340.6 ps
+     - 302.1 to 340.6 ps
+   * - Mesh and link port registers at SS
+     - 300 to 350 ps
+     - 306.2 to 324.0 ps
+     - 306.4 to 324.0 ps
+   * - Macro clock lead at FF
+     - at least 30 ps
+     - 44.0 to 56.2 ps
+     - 44.1 to 56.3 ps
+   * - SLVT share
+     - at most 35%
+     - 5.1%
+     - 4.9% (3,061 of 63,078 cells)
+   * - Static IR drop at 1.25 times the workload power
+     - at most 3%
+     - VDD 1.45%, VSS 1.83%
+     - VDD 1.45%, VSS 1.83%
+   * - Scan chains
+     - 16, longest within 10% of shortest
+     - 854 to 855 flops
+     - 854 to 865 flops, shift simulation passing
+   * - DRC and router markers
+     - none
+     - 0 and 0
+     - 0 and 0
+   * - Coverage and mutants
+     - 90%; 26 of 30 and 14 of 20
+     - 100%; 28 of 30, 20 of 20
+     - 100%; 28 of 30, 20 of 20
+
+Release 1.1 has the weaknesses of section 5, with these changes and
+additions.
+
+* Hold is +12.0 ps at FF, against +5.9 ps in release 1.0, which leaves more
+  room for the 4 to 6 ps that flat timing at the top can take. It still
+  rests on one RC set.
+* The patch is derived from the two synthesized netlists by simulated
+  signatures; a net of the layout is reused only where its function agreed
+  on 16,384 random patterns. Sign-off's equivalence check proves the
+  result against the patched netlist, so the derivation is not trusted on
+  its own.
+* The new tests run inside five of the twelve runs of release 1.0, since
+  sign-off takes at most twelve runs. No mutant of the draw falls on the
+  three changed RTL lines. Each new test was seen to fail on scratch copies
+  of the RTL with LATE ignored, LATE stuck, gathering by AWCACHE alone, no
+  read-back or a late lookup, and those copies are not kept in the
+  repository.
+* The sixteen new flops sit in two chains, five in chain 3 and eleven in
+  chain 4, which then hold 860 and 865 flops.
+* Software must wait for writes looked up before LATE was set (Sundew-OMB
+  interface, section 5.2); no run covers that procedure.
+

@@ -137,6 +137,16 @@ the standard-cell area after the stage, macros apart.
      - 0
      - 0
      - 9,563
+   * - 13
+     - 4d345f3
+     - releases 1.0 and 1.1, make signoff from a clean checkout; 1.1 as an
+       ECO on 1.0's routed database, SIGNOFF PASS for both
+     - +34.6 (1.0), +28.7 (1.1)
+     - 0
+     - +5.9 (1.0), +12.0 (1.1), both modes (FF)
+     - 0
+     - 0
+     - 9,563 (1.0), 9,829 (1.1)
 
 2 Records
 =========
@@ -164,6 +174,9 @@ the standard-cell area after the stage, macros apart.
 * 12: ``12_release_signoff.rst``, ``make signoff`` from a clean checkout
   of the release 1.0 commit, with the exceptions, worst paths, cells,
   clock gating and hand-off trial of the routed layout.
+* 13: ``13_release_1_1_signoff.rst``, ``make signoff`` of both releases
+  from a clean checkout, with the ECO's change list, its worst paths, the
+  two releases side by side and the drivers without parasitics.
 
 The layout picture ``sundew_omb_final.png`` is drawn by ``make
 run-pictures`` (``scripts/layout_picture.py``) from the final DEF of run
@@ -173,3 +186,8 @@ layout flow's picture step and scaled to 640 pixels with eight colours.
 The IR maps ``sundew_omb_VDD_ir.png`` and ``sundew_omb_VSS_ir.png`` are
 those of ``make ir-maps`` in run 12, scaled to 480 pixels by ``make
 run-pictures``.
+
+``sundew_omb_eco1_final.png`` and the IR maps ``sundew_omb_eco1_VDD_ir.png``
+and ``sundew_omb_eco1_VSS_ir.png`` are those of release 1.1, drawn by ``make
+eco-pictures`` from the ECO's final DEF and IR maps of the build that
+``runs/signoff.csv`` records, whose final DEF equals run 13's.
