@@ -343,7 +343,11 @@ reset tests, ``late_ahb_reset`` after ``ahb_reset`` and ``late_full``
 after ``credits``. Sign-off's bench passed 16 of 16 items. Single writes
 with LATE clear were answered 5 cycles after their last beat, and with
 LATE set 2 cycles after beat 1 of their last line. In ``late_change`` 63
-writes met a change of LATE in flight. Coverage was 723 of 723 lines and
+writes met a change of LATE in flight. On the ECO's routed netlist,
+sign-off's gate-level runs of the workload printed ``FIGURE ingress_gbps
+35.20`` and ``FIGURE egress_gbps 35.20`` from each of its four start
+states, and every run of the bench passed there and on the patched
+synthesized netlist (gatesim, 24 of 24 items). Coverage was 723 of 723 lines and
 235 of 235 branches, and 28 of 30 mutants were caught, the survivors
 those of release 1.0 (``omb_order_table`` ``above_last[40]`` and
 ``omb_gather`` ``age_q``), with 20 of 20 control mutants. No mutant of the
