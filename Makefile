@@ -255,7 +255,7 @@ ir-maps: $(IR_DIR)/ir_drop.txt
 # Reports of the final layout
 # ------------------------------------------------------------
 # Each is first seen to fail on its bad cases in tests/cases.
-.PHONY: cell-breakdown clock-gating
+.PHONY: cell-breakdown clock-gating hold-classes
 
 # Routed instances by origin, against the synthesized netlist
 BREAKDOWN       = $(PYTHON) scripts/cell_breakdown.py
@@ -291,6 +291,27 @@ clock-gating: $(FINAL_NETLIST)
 	@echo "clock gating report fails its bad case: $$(tail -1 $(CHECK_DIR)/clock_gating_bad.txt)"
 	$(GATING_CHECK) $(FINAL_NETLIST) --out $(CHECK_DIR)/clock_gating.tsv --ungated $(CHECK_DIR)/clock_gating_ungated.tsv \
 	  | tee $(CHECK_DIR)/clock_gating.txt
+
+# Hold buffers by endpoint kind and clock pair. HOLD_BASE names the
+# netlist of an earlier release, whose own hold buffers are then told
+# apart from those added since. The cell sizes are read by the reader
+# of scripts/check_floorplan.py, which wants the technology LEF too.
+HOLD_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SCAN_LEFS)
+HOLD_CLASSES    = $(PYTHON) scripts/hold_classes.py $(addprefix --lef ,$(HOLD_LEFS)) \
+                  --clock clk_core --clock hclk --expect-holds
+HOLD_BASE       ?=
+
+hold-classes: $(FINAL_NETLIST) $(HOLD_BASE)
+	@mkdir -p $(CHECK_DIR)
+	@for case in bad:'input not traced' bad:'is no buffer' bad:'reaches the clock pin' unknown:'no LEF for'; do \
+	  netlist=tests/cases/hold_classes_$${case%%:*}.v; status=0; \
+	  $(HOLD_CLASSES) $$netlist > $(CHECK_DIR)/hold_classes_bad.txt || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "the hold class report ended $$status on its bad case $$netlist, not 1"; exit 1; fi; \
+	  grep -q "FAIL.*$${case#*:}" $(CHECK_DIR)/hold_classes_bad.txt || { echo "the hold class report missed '$${case#*:}' in $$netlist"; exit 1; }; \
+	done
+	@echo "hold class report fails its bad cases: $$(tail -1 $(CHECK_DIR)/hold_classes_bad.txt)"
+	$(HOLD_CLASSES) $(FINAL_NETLIST) $(if $(HOLD_BASE),--base $(HOLD_BASE)) --out $(CHECK_DIR)/hold_classes.tsv \
+	  | tee $(CHECK_DIR)/hold_classes.txt
 
 # ------------------------------------------------------------
 # Continuous integration
