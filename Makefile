@@ -23,6 +23,15 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error $(DESIGN) gives no RTL files)
 endif
 
+# A speed grade other than release 1.0's names its clk_core period in
+# ps, which the mode constraints read from the environment, and a file
+# of layout settings of its own (grade/grade.mk).
+CLK_CORE_PERIOD       ?=
+LAYOUT_GRADE_SETTINGS ?=
+ifneq ($(CLK_CORE_PERIOD),)
+export CLK_CORE_PERIOD
+endif
+
 SDC_FUNC       := constraints/func.sdc
 SDC_SHIFT      := constraints/shift.sdc
 SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc /opt/signoff/sdc.tcl
@@ -63,6 +72,10 @@ views: $(MACRO_VIEWS)
 # ------------------------------------------------------------
 include tools/tools.mk
 
+ifneq ($(CLK_CORE_PERIOD),)
+SYNTH_ENV      += CLK_CORE_PERIOD='$(CLK_CORE_PERIOD)'
+endif
+
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
@@ -71,6 +84,9 @@ endif
 
 # Release 1.1, built as an ECO on the routed database of release 1.0
 include eco/eco.mk
+
+# Release 2.0, the 1.2 GHz grade of release 1.1, built from synthesis
+include grade/grade.mk
 
 .PHONY: synth equiv early floorplan-check xcheck signoff-ci ci signoff clean
 

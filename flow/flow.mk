@@ -29,6 +29,17 @@ LAYOUT_ENV       = FLOW_HOME='$(FLOW_HOME)' \
                    LAYOUT_REPORTS='$(LAYOUT_REPORTS)' \
                    BUMP_SOURCES='$(BUMP_BUILT)'
 
+# A speed grade (grade/grade.mk) names its clk_core period and its own
+# layout settings; release 1.0 sets neither, and its commands and stamps
+# stay as they were.
+ifneq ($(LAYOUT_GRADE_SETTINGS),)
+LAYOUT_ENV      += LAYOUT_GRADE_SETTINGS='$(LAYOUT_GRADE_SETTINGS)'
+LAYOUT_COMMON   += $(LAYOUT_GRADE_SETTINGS)
+endif
+ifneq ($(CLK_CORE_PERIOD),)
+LAYOUT_ENV      += CLK_CORE_PERIOD='$(CLK_CORE_PERIOD)'
+endif
+
 # From the clock tree on, stages time the slow and fast corners together.
 # A global route may end over capacity only where a run says so.
 GRT_OVERFLOW_LIMIT ?= 0

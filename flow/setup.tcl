@@ -6,6 +6,11 @@ set flow_dir     [file dirname [file normalize [info script]]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lef_dir      $platform_dir/lef
 source $flow_dir/settings.tcl
+# A speed grade changes some of these in a settings file of its own,
+# read after release 1.0's.
+if {[info exists ::env(LAYOUT_GRADE_SETTINGS)] && $::env(LAYOUT_GRADE_SETTINGS) ne ""} {
+  source $::env(LAYOUT_GRADE_SETTINGS)
+}
 
 # --------------------------------------------------------------
 # Liberty

@@ -2,8 +2,11 @@
 # sundew_omb.common.toml  Sign-off settings shared by both releases
 # ==============================================================
 
-# Release 1.0 (sundew_omb) and release 1.1 (sundew_omb_eco1) share the
-# register files, modes, port settings, scan, crossings and workload.
+# Releases 1.0 (sundew_omb), 1.1 (sundew_omb_eco1) and 2.0
+# (sundew_omb_1200) share the register files, the port settings that do
+# not follow the clk_core period, scan, crossings and workload. The
+# modes, whose constraints read the period, and the scan ports' budget
+# of half a period are in each release's own file.
 
 # ------------------------------------------------------------
 # Register files
@@ -22,17 +25,6 @@ lib   = { slow = "build/views/fakeregfile_64x64.lib", typical = "build/views/fak
 name  = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 lib   = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
-
-# ------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------
 # Ports outside the specification's budgets
@@ -56,16 +48,6 @@ name     = "hresetn"
 modes    = ["func"]
 input_ns = [0.0, 1.125]
 driver   = "BUFx2_ASAP7_75t_R"
-
-# The scan data ports are idle in functional mode and are held there
-# to half a clk_core period, so that every endpoint stays timed.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.4545]
-output_ns = [0.0, 0.4545]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
 
 # In shift mode every port is a tester pin.
 [[timing.port]]

@@ -13,6 +13,28 @@ def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
 
 # ------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------
+# The constraints take release 1.0's clk_core period of 909 ps.
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# The scan data ports are idle in functional mode and are held there
+# to half a clk_core period, so that every endpoint stays timed.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+# ------------------------------------------------------------
 # Outline fixed at RTL freeze
 # ------------------------------------------------------------
 # The die's area is a goal of the specification's limits. The core is

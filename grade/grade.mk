@@ -1,0 +1,116 @@
+# ==============================================================
+# grade.mk  Release 2.0, the 1.2 GHz speed grade of release 1.1
+# ==============================================================
+
+# Release 2.0 is release 1.1's function in release 1.0's outline, pins,
+# macro places and bump map, with clk_core at 833 ps. It is a new layout
+# from synthesis: the project's flow and constraints run again in a
+# build folder of its own, with the grade's period and the layout
+# settings of grade/settings.tcl. Its sources are copies of rtl/,
+# model/ and tb/ with release 1.1's patches and then the grade's own
+# (grade/*.patch, none so far) applied; the checkout is never patched.
+GRADE_NAME      := $(TOP)_1200
+GRADE_BUILD     := $(BUILD)/g1200
+GRADE_SRC       := $(GRADE_BUILD)/src
+GRADE_DESIGN    := grade/design.json
+GRADE_PERIOD_PS := 833
+GRADE_SETTINGS  := grade/settings.tcl
+GRADE_PATCHES   := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
+
+$(GRADE_SRC)/.applied: $(GRADE_PATCHES) $(ECO_COPIED)
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl model tb $(GRADE_SRC)/
+	mkdir -p $(GRADE_SRC)/scripts && cp scripts/exception_reach.tsv $(GRADE_SRC)/scripts/
+	for patch in $(GRADE_PATCHES); do \
+	  if [ -s $$patch ]; then patch -d $(GRADE_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; fi; \
+	done
+	@if find $(GRADE_SRC) -name '*.rej' | grep .; then echo "a patch of eco/ or grade/ did not apply"; exit 1; fi
+	touch $@
+
+# The same Makefile in the grade's build folder. Own checks read the
+# grade's limits, sign-off report and exception predictions, and the
+# hand-off views carry release 2.0.
+GRADE_SIGNOFF_DIR := $(BUILD)/signoff/$(GRADE_NAME)
+GRADE_SUBMAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) RELEASE=2.0 \
+                   CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
+                   IR_POWER=$(GRADE_SIGNOFF_DIR)/power/instances.tsv IR_LIMITS=signoff/$(GRADE_NAME).limits.toml \
+                   HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_DIR)/report.json \
+                   EXCEPTION_PREDICTIONS=$(GRADE_SRC)/scripts/exception_reach.tsv
+
+.PHONY: grade-src grade-synth grade-place grade-layout grade-signoff grade-signoff-scripts \
+        grade-handoff-views grade-handoff-check grade-signoff-ci grade-pictures grade-do grade-classes
+
+grade-src: $(GRADE_SRC)/.applied
+
+grade-synth: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) synth
+
+grade-place: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) place
+
+grade-layout: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) layout
+
+# Any stage or report of the grade by name: make grade-do TARGET=...
+grade-do: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) $(TARGET)
+
+# ------------------------------------------------------------
+# Sign-off, own checks and hand-off of 2.0
+# ------------------------------------------------------------
+# The grade's [frozen] table compares its outline, ports and pins with
+# release 1.1's final layout.
+GRADE_INPUTS    := $(ECO_FINAL_DEF) $(MACRO_VIEWS) $(BUMP_SOURCES)
+
+grade-handoff-views: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) layout handoff-views
+
+grade-signoff-scripts: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) signoff-scripts
+
+grade-handoff-check: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) handoff-check
+
+grade-signoff: $(GRADE_INPUTS) grade-handoff-views
+	@status=0; \
+	signoff run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(GRADE_SUBMAKE) signoff-scripts || status=1; \
+	$(GRADE_SUBMAKE) handoff-check || status=1; \
+	exit $$status
+
+# Continuous integration of the grade's configuration
+grade-signoff-ci: $(GRADE_SRC)/.applied $(MACRO_VIEWS)
+	signoff run $(GRADE_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/ci_1200
+
+# ------------------------------------------------------------
+# Committed pictures of 2.0
+# ------------------------------------------------------------
+GRADE_PICTURE   := runs/$(GRADE_NAME)_final.png
+
+grade-pictures: $(GRADE_SRC)/.applied
+	$(GRADE_SUBMAKE) layout ir-maps
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(GRADE_BUILD)/layout/final.def $(addprefix --lef ,$(SCAN_LEFS)) \
+	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --out $(GRADE_PICTURE).part
+	mv $(GRADE_PICTURE).part $(GRADE_PICTURE)
+	for rail in VDD VSS; do \
+	  convert $(GRADE_BUILD)/ir/$(TOP)_$${rail}_ir.png -resize 480x -colors 32 runs/$(GRADE_NAME)_$${rail}_ir.png; \
+	done
+
+# ------------------------------------------------------------
+# Failing setup endpoints by class, at a stage of the grade's layout
+# ------------------------------------------------------------
+# make grade-classes CLASSES_STAGE=6_repair [CLASSES_PARASITICS=placement]
+CLASSES_STAGE      ?= 6_repair
+CLASSES_PARASITICS ?= placement
+GRADE_CLASSES_DIR  := $(GRADE_BUILD)/classes
+
+grade-classes: $(GRADE_SRC)/.applied
+	@mkdir -p $(GRADE_CLASSES_DIR)
+	$(GRADE_SUBMAKE) $(GRADE_BUILD)/layout/$(CLASSES_STAGE).odb
+	env $(LAYOUT_ENV) CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
+	  NETLIST=$(GRADE_BUILD)/synth/$(TOP).v LAYOUT_LIBS='$(subst $(VIEWS_DIR),$(GRADE_BUILD)/views,$(LIB_SLOW))' \
+	  LAYOUT_IN=$(GRADE_BUILD)/layout/$(CLASSES_STAGE) LAYOUT_REPORTS=$(GRADE_CLASSES_DIR) \
+	  CLASSES_PARASITICS=$(CLASSES_PARASITICS) CLASSES_OUT=$(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).tsv \
+	  $(PNR) scripts/path_classes.tcl > $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1 || { tail -20 $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log; exit 1; }
+	cat $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).txt
