@@ -21,6 +21,21 @@ SYNTH_VERSION   = $(shell $(SYNTH) --version)
 EQUIV_VERSION   = $(shell $(EQUIV) --version)
 
 # ------------------------------------------------------------
+# Two-state build of the testbench
+# ------------------------------------------------------------
+# Sign-off runs the bench in Verilator. The command runs in a folder
+# that holds rtl/, model/ and tb/, and leaves the model in obj/bench.
+# The bench's main initial block becomes one coroutine of about 120,000
+# lines, which took the C++ compiler 7.5 minutes at -O1 and under one
+# at -O0, so the model is built unoptimized.
+VERILATOR      := verilator
+BENCH_THREADS  := 4
+BENCH_VERILATE  = env FLOW_HOME='$(FLOW_HOME)' $(VERILATOR) --binary --timing --timescale 1ns/1ps \
+                  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+                  -j $(BENCH_THREADS) -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
+                  -f tb/bench.f --top-module sundew_omb_tb -Mdir obj -o bench
+
+# ------------------------------------------------------------
 # Liberty
 # ------------------------------------------------------------
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
