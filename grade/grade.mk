@@ -114,3 +114,67 @@ grade-classes: $(GRADE_SRC)/.applied
 	  CLASSES_PARASITICS=$(CLASSES_PARASITICS) CLASSES_OUT=$(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).tsv \
 	  $(PNR) scripts/path_classes.tcl > $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1 || { tail -20 $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log; exit 1; }
 	cat $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).txt
+
+# ------------------------------------------------------------
+# Bench start-up stand-in at the grade's period
+# ------------------------------------------------------------
+# The bench releases the core reset before hresetn rises, and its first
+# read of the core is dropped by the AHB master without an ERROR. At
+# 833 ps the register writes after it are dropped as well, so
+# grade/standin/bench_startup.patch makes that read wait for hresetn.
+# The patch is not one of GRADE_PATCHES and sign-off never sees it:
+# the bench is built from copies of the grade's sources with and
+# without it, the workload must fail on the copy without it, and then
+# every plusargs entry of the grade's design file runs on the patched
+# copy. The target fails when any run fails or ends without a verdict.
+STANDIN_DIR       := $(GRADE_BUILD)/standin
+STANDIN_PATCH     := grade/standin/bench_startup.patch
+STANDIN_BASE      := $(STANDIN_DIR)/unpatched
+STANDIN_FIXED     := $(STANDIN_DIR)/patched
+STANDIN_LOGS      := $(STANDIN_DIR)/logs
+STANDIN_JOBS      := 4
+STANDIN_LIMIT_S   := 900
+STANDIN_PERIOD_NS  = $(shell $(PYTHON) -c 'print($(GRADE_PERIOD_PS) / 1000.0)')
+
+standin_copy       = rm -rf $(1) && mkdir -p $(1) && cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb $(1)/
+standin_build      = cd $(1) && $(BENCH_VERILATE) > build.log 2>&1 || { tail -20 build.log; exit 1; }
+
+.PHONY: grade-bench-standin
+
+$(STANDIN_BASE)/obj/bench: $(GRADE_SRC)/.applied
+	$(call standin_copy,$(STANDIN_BASE))
+	$(call standin_build,$(STANDIN_BASE))
+
+# One build at a time, so that make -j stays within BENCH_THREADS
+$(STANDIN_FIXED)/obj/bench: $(GRADE_SRC)/.applied $(STANDIN_PATCH) | $(STANDIN_BASE)/obj/bench
+	$(call standin_copy,$(STANDIN_FIXED))
+	patch -d $(STANDIN_FIXED) -p1 --no-backup-if-mismatch < $(STANDIN_PATCH)
+	$(call standin_build,$(STANDIN_FIXED))
+
+grade-bench-standin: $(STANDIN_BASE)/obj/bench $(STANDIN_FIXED)/obj/bench
+	@rm -rf $(STANDIN_LOGS) && mkdir -p $(STANDIN_LOGS)
+	@$(PYTHON) -c 'import json, sys; [print(" ".join([word for word in entry.split() if not word.startswith("+period_ns=")] + [sys.argv[2]])) \
+	  for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(GRADE_DESIGN) +period_ns=$(STANDIN_PERIOD_NS) > $(STANDIN_LOGS)/runs.txt
+	@test -s $(STANDIN_LOGS)/runs.txt || { echo "no plusargs entries in $(GRADE_DESIGN)"; exit 1; }
+# bad case
+	@$(STANDIN_BASE)/obj/bench +test=workload +period_ns=$(STANDIN_PERIOD_NS) > $(STANDIN_LOGS)/unpatched_workload.log 2>&1 || true
+	@grep -q '^BENCH FAIL' $(STANDIN_LOGS)/unpatched_workload.log || \
+	  { tail -5 $(STANDIN_LOGS)/unpatched_workload.log; echo "the workload did not fail on the unpatched bench"; exit 1; }
+	@echo "unpatched workload at $(STANDIN_PERIOD_NS) ns fails: $$(grep -m1 '^BENCH FAIL' $(STANDIN_LOGS)/unpatched_workload.log)"
+# runs on the patched copy
+	@seq 1 $$(wc -l < $(STANDIN_LOGS)/runs.txt) | xargs -P $(STANDIN_JOBS) -n 1 sh -c \
+	  'timeout $(STANDIN_LIMIT_S) $(STANDIN_FIXED)/obj/bench $$(sed -n "$$1p" $(STANDIN_LOGS)/runs.txt) \
+	   > $(STANDIN_LOGS)/run$$1.log 2>&1; echo $$? > $(STANDIN_LOGS)/run$$1.rc' run
+	@runs=0; failed=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); log=$(STANDIN_LOGS)/run$$runs.log; \
+	  if grep -q '^BENCH FAIL' $$log; then verdict=FAIL; \
+	  elif grep -qx 'BENCH PASS' $$log && [ "$$(cat $(STANDIN_LOGS)/run$$runs.rc 2>/dev/null)" = 0 ]; then verdict=PASS; \
+	  else verdict=NONE; fi; \
+	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
+	  printf '%-3s %-5s %s\n' $$runs $$verdict "$$plusargs"; \
+	  grep '^FIGURE' $$log | sed 's/^/          /' || true; \
+	  grep -m1 '^BENCH FAIL:' $$log | sed 's/^/          /' || true; \
+	done < $(STANDIN_LOGS)/runs.txt; \
+	echo "bench stand-in at $(STANDIN_PERIOD_NS) ns: $$((runs - failed)) of $$runs runs pass, $$failed fail (NONE: no verdict)"; \
+	[ $$failed -eq 0 ]
