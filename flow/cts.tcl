@@ -361,6 +361,34 @@ estimate_parasitics -placement
 repair_design -case_ports -slew_margin $repair_slew_margin
 repair_timing -setup -skip_remap -setup_margin $setup_margin_ps
 set before [llength [$block getInsts]]
+
+# With scan_hold_delay_cell set, scan inputs that miss hold get delay
+# cells of that kind first, a round at a time, since no functional path
+# runs through them; the repair below then serves the other ends.
+if {$scan_hold_delay_cell ne ""} {
+  set padded 0
+  for {set round 0} {$round < 4} {incr round} {
+    set missing {}
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set pin [get_pins "[$inst getName]/SI"]
+        if {[get_property $pin slack_min] < $hold_margin_ps} {
+          lappend missing $pin
+        }
+      }
+    }
+    if {![llength $missing]} {
+      break
+    }
+    foreach pin $missing {
+      insert_buffer -load_pins [list $pin] -buffer_cell $scan_hold_delay_cell \
+        -buffer_name scan_hold_$padded -net_name scan_hold_$padded
+      incr padded
+    }
+    estimate_parasitics -placement
+  }
+  puts "repair: $padded delay cells on scan inputs"
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 puts "repair: [expr {[llength [$block getInsts]] - $before}] hold buffers"
 detailed_placement

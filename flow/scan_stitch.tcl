@@ -106,6 +106,42 @@ foreach inst [$block getInsts] {
   }
 }
 set flop_count [llength $flops]
+
+# Clock gate of a flop, or none where the clock reaches it ungated
+proc clock_gate_of {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+# With scan_gate_band_um above 0, a run is cut into bands of that height,
+# and in each band the flops behind one clock gate follow each other, so
+# that fewer chain links join registers of different gated branches, whose
+# clocks arrive apart. Gated groups come first, ungated flops last, each
+# in the run's direction. At 0 the run keeps its order by height alone.
+proc gate_bands {run decreasing} {
+  if {$::scan_gate_band_um <= 0} {
+    return $run
+  }
+  set band [expr {round($::scan_gate_band_um * [$::block getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach flop $run {
+    set y    [lindex $flop 2]
+    set gate [clock_gate_of [lindex $flop 0]]
+    set slot [expr {$y / $band}]
+    if {$decreasing} {
+      set slot [expr {-$slot}]
+      set y    [expr {-$y}]
+    }
+    lappend keyed [list $slot [expr {$gate eq "" ? "~" : $gate}] $y $flop]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 3}]
+}
 set domains {}
 foreach flop $flops {
   dict incr domains [lindex $flop 3]
@@ -143,8 +179,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set last  [expr {(($chain + 1) * $flop_count) / $scan_chain_count - 1}]
   set strip [lrange $flops $first $last]
   set half  [expr {[llength $strip] / 2}]
-  set down  [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set up    [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+  set down  [gate_bands [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]] 1]
+  set up    [gate_bands [lsort -integer -increasing -index 2 [lrange $strip $half end]] 0]
   set fabric {}
   set core   {}
   foreach flop [concat $down $up] {

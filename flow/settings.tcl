@@ -51,6 +51,7 @@ set scan_flop_map        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude         {u_reset_sync.*}
 set scan_no_chain_end    {*sync*stage1*}
 set scan_lockup_cell     DLLx1_ASAP7_75t_R
+set scan_gate_band_um    0
 set scan_enable_port     scan_en
 set scan_in_port         scan_in
 set scan_out_port        scan_out
@@ -119,6 +120,7 @@ set repair_slew_margin   30
 set setup_margin_ps      10
 set grt_setup_margin_ps  5
 set hold_margin_ps       5
+set scan_hold_delay_cell {}
 # Sign-off's extraction read hold up to 2 ps below the routed repair's, and
 # the kit has one RC set, so no fast-RC corner covers the rest; the routed
 # repair keeps 8 ps in hand, which sign-off read as 6.
