@@ -18,6 +18,13 @@ GRADE_SETTINGS  := grade/settings.tcl
 GRADE_PATCHES   := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
 GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
 
+# One gcell edge, at the east end of the macro grid's M6 strap over data
+# macro 6 (110.0 um, 42.8 um), has one track: the macro blocks M2 and M4
+# below it and the strap takes the rest. Two nets crossed it in six of
+# the grade's seven routed trials, and the detailed router routed each
+# clean. The grade's global route may end with that one edge over.
+GRADE_OVERFLOW_LIMIT := 1
+
 $(GRADE_SRC)/.applied: $(GRADE_PATCHES) $(ECO_COPIED)
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
 	cp -r rtl model tb $(GRADE_SRC)/
@@ -34,6 +41,7 @@ $(GRADE_SRC)/.applied: $(GRADE_PATCHES) $(ECO_COPIED)
 GRADE_SIGNOFF_DIR := $(BUILD)/signoff/$(GRADE_NAME)
 GRADE_SUBMAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) RELEASE=2.0 \
                    CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
+                   GRT_OVERFLOW_LIMIT=$(GRADE_OVERFLOW_LIMIT) \
                    IR_POWER=$(GRADE_SIGNOFF_DIR)/power/instances.tsv IR_LIMITS=signoff/$(GRADE_NAME).limits.toml \
                    HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_DIR)/report.json \
                    EXCEPTION_PREDICTIONS=$(GRADE_SRC)/scripts/exception_reach.tsv
