@@ -238,6 +238,9 @@ vt-check: $(FINAL_NETLIST)
 	@mkdir -p $(CHECK_DIR)
 	@if $(VT_CHECK) tests/cases/vt_share_bad.v > $(CHECK_DIR)/vt_bad.txt; then \
 	  echo "the threshold voltage check passed its bad case"; exit 1; fi
+	@for fault in 'SLVT share' 'registers and clock gates' 'clock tree buffers'; do \
+	  grep -q "^FAIL $$fault" $(CHECK_DIR)/vt_bad.txt || { echo "the threshold voltage check missed '$$fault' in its bad case"; exit 1; }; \
+	done
 	@echo "threshold voltage check fails its bad case: $$(tail -1 $(CHECK_DIR)/vt_bad.txt)"
 	$(VT_CHECK) $(FINAL_NETLIST) | tee $(CHECK_DIR)/vt.txt
 
