@@ -20,8 +20,8 @@ GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
 
 # One gcell edge, at the east end of the macro grid's M6 strap over data
 # macro 6 (110.0 um, 42.8 um), has one track: the macro blocks M2 and M4
-# below it and the strap takes the rest. Two nets crossed it in six of
-# the grade's seven routed trials, and the detailed router routed each
+# below it and the strap takes the rest. Two nets crossed it in seven
+# of the grade's nine global routes, and the detailed router routed each
 # clean. The grade's global route may end with that one edge over.
 GRADE_OVERFLOW_LIMIT := 1
 
@@ -109,8 +109,10 @@ grade-pictures: $(GRADE_SRC)/.applied
 # Failing setup endpoints by class, at a stage of the grade's layout
 # ------------------------------------------------------------
 # make grade-classes CLASSES_STAGE=6_repair [CLASSES_PARASITICS=placement]
+# [CLASSES_SLACK_MAX=ps]; a routed stage reads its own SPEF.
 CLASSES_STAGE      ?= 6_repair
 CLASSES_PARASITICS ?= placement
+CLASSES_SLACK_MAX  ?= 0
 GRADE_CLASSES_DIR  := $(GRADE_BUILD)/classes
 
 grade-classes: $(GRADE_SRC)/.applied
@@ -119,7 +121,7 @@ grade-classes: $(GRADE_SRC)/.applied
 	env $(LAYOUT_ENV) CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
 	  NETLIST=$(GRADE_BUILD)/synth/$(TOP).v LAYOUT_LIBS='$(subst $(VIEWS_DIR),$(GRADE_BUILD)/views,$(LIB_SLOW))' \
 	  LAYOUT_IN=$(GRADE_BUILD)/layout/$(CLASSES_STAGE) LAYOUT_REPORTS=$(GRADE_CLASSES_DIR) \
-	  CLASSES_PARASITICS=$(CLASSES_PARASITICS) CLASSES_OUT=$(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).tsv \
+	  CLASSES_PARASITICS=$(CLASSES_PARASITICS) CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX) CLASSES_OUT=$(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).tsv \
 	  $(PNR) scripts/path_classes.tcl > $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1 || { tail -20 $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log; exit 1; }
 	cat $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).txt
 

@@ -12,18 +12,31 @@
 #             starts in the slots, the order table or the AXI ingress,
 #             which holds the beat in W2
 #   line      the line read: starts at a line-buffer register file and
-#             ends in the packetizer
+#             ends in the packetizer. Its endpoints may have a worse path
+#             from elsewhere, so the line read is also timed on its own,
+#             through the read data pins of the line-buffer register files,
+#             and printed as the row line-read.
 #   response  ends in the response unit
 #   bridge    starts or ends in the AHB slave, register bridge or CSR
 #   other     anything else
 # Environment: the layout stage (LAYOUT_IN, read by flow/setup.tcl),
 # CLASSES_PARASITICS (placement, global_route or a SPEF file),
 # CLASSES_OUT (a TSV of the endpoints; the summary and the worst path of
-# each class go beside it, as .txt and .rpt).
+# each class go beside it, as .txt and .rpt), and CLASSES_SLACK_MAX in ps
+# (0 when unset: failing endpoints only; higher to see the worst of each
+# class on a layout that meets timing).
 
-source [file join [file dirname [info script]] .. flow setup.tcl]
-
+# A routed stage is timed with its clock tree, a placed one with ideal
+# clocks as its own stage timed it
 set parasitics $::env(CLASSES_PARASITICS)
+if {$parasitics ne "placement"} {
+  set ::clock_tree_built 1
+}
+source [file join [file dirname [info script]] .. flow setup.tcl]
+if {$parasitics ne "placement"} {
+  set_propagated_clock [all_clocks]
+}
+
 switch -- $parasitics {
   placement    { estimate_parasitics -placement }
   global_route { estimate_parasitics -global_routing }
@@ -57,7 +70,8 @@ proc path_class {start end start_is_macro} {
   return other
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set slack_max [expr {[info exists ::env(CLASSES_SLACK_MAX)] ? $::env(CLASSES_SLACK_MAX) : 0}]
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
 set out [open $::env(CLASSES_OUT) w]
 puts $out "class\tslack_ps\tendpoint\tstartpoint"
 foreach class $classes {
@@ -86,6 +100,7 @@ close $out
 
 set base [file rootname $::env(CLASSES_OUT)]
 set summary [open $base.txt w]
+puts $summary "endpoints with setup slack under $slack_max ps"
 puts $summary [format "%-9s %9s %12s %14s  %s" class endpoints "worst ps" "total ps" "worst path"]
 set all 0
 foreach class $classes {
@@ -98,6 +113,32 @@ foreach class $classes {
   }
 }
 puts $summary [format "%-9s %9d" all $all]
+
+# The line read on its own, through the read data of the line buffer
+set read_pins {}
+foreach cell [get_cells *u_macro] {
+  if {[string match u_line_buffer.* [get_full_name $cell]]} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      lappend read_pins $pin
+    }
+  }
+}
+if {![llength $read_pins]} {
+  error "no read data pins of line-buffer register files found"
+}
+set reads [find_timing_paths -path_delay max -through $read_pins -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
+if {[llength $reads]} {
+  set worst_read [lindex [lsort -real -index 0 [lmap path_end $reads {
+    list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+  }]] 0]
+  lassign $worst_read slack start end
+  puts $summary [format "%-9s %9d %12.2f %14s  %s -> %s" line-read [llength $reads] $slack - $start $end]
+  set worst(line-read) $worst_read
+  set count(line-read) [llength $reads]
+  lappend classes line-read
+} else {
+  puts $summary [format "%-9s %9d %12s %14s" line-read 0 - -]
+}
 close $summary
 
 set report [open $base.rpt w]
