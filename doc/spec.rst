@@ -1100,3 +1100,163 @@ against +5.9 ps in release 1.0, since the kit has one RC set and hold inside
 a block can read several picoseconds worse in flat timing at the top. The
 repair aims at +14 ps, since sign-off read hold 2.1 to 2.5 ps below the
 router's extraction on these layouts. Every other limit is release 1.0's.
+
+18 Release 2.0, the 1.2 GHz grade
+=================================
+
+18.1 Targets
+------------
+
+Release 2.0 is release 1.1's function, LATE included, in release 1.0's
+outline, pins, macro places and bump map, with clk_core at 833 ps
+(1.2 GHz). It is a new layout from synthesis, not an ECO, and takes release
+1.1's place on the chip. Every target of this specification holds as at
+909 ps, and the shares of the period move with it. The table gives the
+targets that change.
+
+=================================  ====================  ====================
+Target                             909 ps (1.0, 1.1)     833 ps (2.0)
+=================================  ====================  ====================
+clk_core period                    909 ps                833 ps
+Mesh port budget (40%)             364 ps                333 ps
+Link port budget (50%)             455 ps                417 ps
+Scan data ports in ``func`` (50%)  455 ps                417 ps
+Bounds between the clocks and on   909 ps                833 ps
+``rst_core_n`` (one period)
+Throughput in and out              at least 35.0 GB/s    at least 38.0 GB/s
+Register file power estimate       1.6 and 0.9 mW        1.75 and 0.99 mW
+Hold at FF, both modes             +10 ps (1.1 only)     at least +10 ps
+=================================  ====================  ====================
+
+Unchanged: the setup and hold uncertainties (27 and 8 ps for clk_core, 75 and
+8 ps for hclk), hclk at 2,500 ps and ``shift`` at 10 ns, the AHB budget of
+1,125 ps, the clk_core insertion of at most 350 ps at SS, the port registers
+between 300 and 350 ps and within 5% of the period of the mean (42 ps), the
+macro clock lead of section 14, SLVT at most 35% of cells with flops and clock
+buffers in LVT or RVT, 16 scan chains within 10% of each other, the early
+response within 6 cycles, signals on M1 to M7 and the static IR limit of 3%
+per rail at 1.25 times the workload power. The register file estimates are
+the 909 ps figures scaled by 909/833 and rounded up, because the workload
+uses each macro in the same share of cycles.
+
+The constraints are the project's own. ``constraints/func.sdc`` reads the
+clk_core period from ``CLK_CORE_PERIOD`` (ps, 909 when unset) and derives every
+clk_core budget from it as a share rounded to the picosecond, so the numbers
+of releases 1.0 and 1.1 do not change. ``grade/grade.mk`` builds the grade in
+its own build folder with the grade's period and the layout settings of
+``grade/settings.tcl``, which are read after release 1.0's.
+
+18.2 Port budgets
+-----------------
+
+The table shows what the port budgets leave inside the block at 833 ps,
+after the setup uncertainty and about 25 ps of OCV, as section 12.3 counts
+them.
+
+=========  =========  ===========  ==============  =====================
+Port       Period     Budget       Left inside     At 909 ps
+=========  =========  ===========  ==============  =====================
+``mesh_``  833 ps     333 ps       about 448 ps    about 493 ps
+``rc_``    833 ps     417 ps       about 364 ps    about 402 ps
+``ahb_``   2,500 ps   1,125 ps     about 1,275 ps  about 1,275 ps
+=========  =========  ===========  ==============  =====================
+
+Every output still leaves a flop at its edge and every wide input is
+registered at the edge, so the mesh and link paths inside are one flop and
+its wire to the pin, or the handshake logic of section 12.3. The longest of
+them in release 1.0 was ``mesh_bready`` into the response unit, at +34.6 ps
+of 909 ps; at 833 ps it has 45 ps less inside (31 ps less budget outside
+and 76 ps less period), so it needs about 10 ps from placement or sizing.
+
+18.3 Gather loop
+----------------
+
+Of the 833 ps period, the W2 decision keeps about 725 to 745 ps after 27 ps
+of uncertainty, 5% OCV (about 42 ps) and the setup time of the slot flops,
+which reads 20 to 40 ps at SS with the slews of a placed net. Section 12.4
+estimated the loop at about 640 ps in a cluster about 50 um across. The trial
+of run 14 placed it at 848.7 ps on its worst path, which ends in the count
+of valid slots that only STATUS reads, with the closing marks, candidates and
+buffer choice up to about 80 ps short and the response unit's done marks
+51.2 ps short, with ideal clocks.
+
+18.4 Line read
+--------------
+
+The register files have a typical view only, which every corner takes with a
+10% derate on its delays (section 14): 218 ps from the read clock to the
+data becomes 240 ps. The macro clock pins lead the registers by about 40 ps,
+which the read path gains, so the 512-bit line has about 540 ps for its way
+across the macro field to the packetizer at the east edge, after the
+uncertainty and OCV. No line-read endpoint failed in the trial.
+
+18.5 Levers
+-----------
+
+Each failing class is taken in this order, and the next lever is used only
+where a report shows that the ones before cannot close it.
+
+1. Placement: the gather slots, dependency matrix and decision as one
+   cluster in the centre-west region (section 13.1), the port flops at their
+   edges, and the channels of the macro field kept for the write registers.
+2. Sizing on the paths that fail, at setup repair after the clock tree and on
+   the routes.
+3. SLVT cells on the failing paths, up to 35% of cells. An SLVT cell leaks
+   about 7 times an RVT one at SS, so the share is counted in the run record
+   with the leakage it adds.
+4. Useful skew within the windows of section 14: a capturing register of the
+   gather loop may be clocked later only while every register stays within
+   350 ps and the port registers within 300 to 350 ps and 5% of the mean.
+5. RTL, only where a report shows that the levers above cannot close a path,
+   as a patch in ``grade/`` on top of release 1.1's, with a row in the design
+   review. The candidate is the count of valid slots, which only STATUS reads
+   and which can be taken a cycle later.
+
+The clock tree of release 1.0 uses LVT buffers up to BUFx12. In the trial
+its registers came out at 334.0 to 356.5 ps before any root buffer, over the
+350 ps limit, so the grade's tree may use the larger LVT buffers (BUFx16f at
+the upper levels) to come in under it; clock buffers stay LVT or RVT.
+
+18.6 Hold
+---------
+
+Hold is repaired at its cause, cheaper fixes first, and the run record gives
+the buffers and area of each class of endpoint (scan input of a chain link,
+functional data input, macro input) and clock pair, from ``make
+hold-classes``. In release 1.0, 2,656 of 3,415 hold buffers were on scan
+inputs between clk_core registers, and release 1.1 added 3,001 more there.
+Almost every scan link that needs a hold buffer joins registers behind
+different clock gates, whose branches are clocked tens of picoseconds apart.
+The grade's chains are therefore stitched so that, within bands of a fixed
+height, the registers of one clock gate follow each other
+(``scan_gate_band_um``), which leaves fewer links between branches. Delay
+cells on the scan inputs alone (``scan_hold_delay_cell``) were tried as the
+second fix; the run record says whether they paid. The macros keep their
+clock lead, so their inputs need no hold buffers, and the routed repair keeps
+14 ps in hand at every corner and mode, so that sign-off reads at least
++10 ps with its own extraction.
+
+18.7 Power and IR
+-----------------
+
+The workload power grows with the clock: release 1.1's 29.86 mW at SS is
+about 32.6 mW at 833 ps with the scaled register file estimates, leakage
+apart. Static drop is linear in current, so release 1.1's 1.83% at 1.25 times
+its power becomes about 2.0% from the same bumps, against the limit of 3%.
+
+18.8 Throughput and the bench
+-----------------------------
+
+The block takes one beat per cycle, so 833 ps gives 38.42 GB/s in and out,
+1.1% above the limit of 38.0 GB/s; the sustained run must keep 98.9% of its
+cycles busy. The locked bench runs every run at
+``+period_ns=0.833``. Its start-up releases the core reset after 20 clk_core
+cycles, before the AHB reset ends, and its AHB master drops the transfers
+queued while ``hresetn`` is low and marks them done without an error. At
+909 ps only the first read is dropped, before any register is written; at
+833 ps the register writes after it are dropped as well, and 9 of the 12
+runs fail. Its reset sweeps also wait for four hclk phases of clk_core,
+which the ratio of 3.0012 at 833 ps does not walk. The bench is locked, so
+these items stay open in the sign-off's pending list. ``make
+grade-bench-standin`` runs the 12 runs on a copy of the bench whose start-up
+waits for ``hresetn``, apart from sign-off.
