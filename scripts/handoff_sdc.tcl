@@ -151,10 +151,44 @@ proc scan_enable_text {} {
     $::scan_enable_pins]
 }
 
+# The clk_core period and its shares: the constraints' own code that
+# sets them runs here, and each use is replaced by its value, so that the
+# hand-off file holds numbers only.
+proc resolve_period {line} {
+  if {![info exists ::clk_core_period]} {
+    return $line
+  }
+  while {[regexp {\[clk_core_share ([0-9.]+)\]} $line whole share]} {
+    set line [string map [list $whole [clk_core_share $share]] $line]
+  }
+  string map [list {$clk_core_period} $::clk_core_period] $line
+}
+
+set commands {}
+set pending {}
+foreach line [expand $mode_sdc] {
+  set pending [expr {$pending eq "" ? $line : "$pending\n$line"}]
+  if {[info complete $pending]} {
+    lappend commands $pending
+    set pending {}
+  }
+}
+if {$pending ne ""} {
+  error "$mode_sdc ends inside a command: $pending"
+}
+
 set references {}
 set body {}
 set arrival_script_seen 0
-foreach line [expand $mode_sdc] {
+foreach line $commands {
+  if {[regexp {^(if \{\[info exists ::env\(CLK_CORE_PERIOD\)\]\}|if \{!\[string is integer -strict \$clk_core_period\]|proc clk_core_share )} $line]} {
+    uplevel #0 $line
+    if {[string match "proc *" $line]} {
+      lappend body "# clk_core period $::clk_core_period ps; its shares below are resolved to ps"
+    }
+    continue
+  }
+  set line [resolve_period $line]
   if {[regexp {^source\s+(\S+/sdc\.tcl)\s*$} $line -> arrival_script]} {
     set arrival_script_seen 1
     continue
