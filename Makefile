@@ -364,7 +364,7 @@ RUN_PICTURE    := runs/$(TOP)_final.png
 
 $(RUN_PICTURE): $(FINAL_DEF) $(BUMP_SOURCES) flow/settings.tcl scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(FINAL_DEF) $(addprefix --lef ,$(SCAN_LEFS)) \
-	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --out $@.part
+	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --title '$(TOP), release 1.0' --out $@.part
 	mv $@.part $@
 
 run-pictures: $(RUN_PICTURE) $(IR_DIR)/ir_drop.txt

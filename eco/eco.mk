@@ -138,7 +138,7 @@ ECO_PICTURE    := runs/$(ECO_NAME)_final.png
 
 $(ECO_PICTURE): $(ECO_FINAL_DEF) $(BUMP_SOURCES) flow/settings.tcl scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(ECO_FINAL_DEF) $(addprefix --lef ,$(SCAN_LEFS)) \
-	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --out $@.part
+	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --title '$(ECO_NAME), release 1.1' --out $@.part
 	mv $@.part $@
 
 .PHONY: eco-pictures

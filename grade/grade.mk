@@ -99,7 +99,7 @@ GRADE_PICTURE   := runs/$(GRADE_NAME)_final.png
 grade-pictures: $(GRADE_SRC)/.applied
 	$(GRADE_SUBMAKE) layout ir-maps
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(GRADE_BUILD)/layout/final.def $(addprefix --lef ,$(SCAN_LEFS)) \
-	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --out $(GRADE_PICTURE).part
+	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --title '$(GRADE_NAME), release 2.0' --out $(GRADE_PICTURE).part
 	mv $(GRADE_PICTURE).part $(GRADE_PICTURE)
 	for rail in VDD VSS; do \
 	  convert $(GRADE_BUILD)/ir/$(TOP)_$${rail}_ir.png -resize 480x -colors 32 runs/$(GRADE_NAME)_$${rail}_ir.png; \

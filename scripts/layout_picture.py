@@ -298,7 +298,7 @@ def draw_key(canvas, shape, x, y, fill, edge):
         canvas.line(x, y - 4, x + 22, y - 4, fill, 3.0)
 
 
-def draw(layout, masters, settings, bumps, source, work):
+def draw(layout, masters, settings, bumps, source, work, heading=""):
     canvas = Canvas(layout["die"])
     die_x0, die_y0, die_x1, die_y1 = layout["die"]
 
@@ -408,7 +408,7 @@ def draw(layout, masters, settings, bumps, source, work):
 
     # Title and scale bar
     x_size, y_size = die_x1 - die_x0, die_y1 - die_y0
-    canvas.text(SIDE, 20, f"{layout['name']}, routed layout", 17, "#000000", True)
+    canvas.text(SIDE, 20, f"{heading or layout['name']}, routed layout", 17, "#000000", True)
     canvas.text(WIDTH - SIDE, 20, f"die {x_size:.1f} x {y_size:.1f} um, {cells:,} cells, {sum(found.values())} macros", TEXT_SIZE,
                 "#303030", False, "end")
     bar_y = canvas.y(die_y0) + 20
@@ -457,6 +457,7 @@ def main():
     parser.add_argument("--settings", type=Path, required=True)
     parser.add_argument("--bumps", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--title", default="", help="level and release; default the DEF's design name")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -464,7 +465,7 @@ def main():
         layout = read_def(arguments.def_path)
         bumps = read_bumps(arguments.bumps, float(settings["bump_pad_um"]))
         with tempfile.TemporaryDirectory() as folder:
-            canvas = draw(layout, masters, settings, bumps, arguments.def_path, Path(folder))
+            canvas = draw(layout, masters, settings, bumps, arguments.def_path, Path(folder), arguments.title)
             render(canvas, arguments.out, arguments.def_path)
     except (Unreadable, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"layout picture cannot be drawn: {error}", file=sys.stderr)
