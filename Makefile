@@ -28,6 +28,7 @@ endif
 # of layout settings of its own (grade/grade.mk).
 CLK_CORE_PERIOD       ?=
 LAYOUT_GRADE_SETTINGS ?=
+LAYOUT_REFERENCE_DEF  ?=
 ifneq ($(CLK_CORE_PERIOD),)
 export CLK_CORE_PERIOD
 endif

@@ -60,6 +60,25 @@ puts [format "outline: cells %.1f + scan %.1f + macros %.1f = %.1f um2, core %.3
   $cell_area $scan_area $macro_area $placed_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
+# A speed grade that must drop into release 1.0's place takes the die of
+# release 1.0's floorplan (floorplan_reference_def) instead of its own
+# synthesized area; the core keeps its margin inside it.
+if {$floorplan_reference_def ne ""} {
+  set channel [open $floorplan_reference_def]
+  set reference_text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $reference_text -> reference_dbu] ||
+      ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $reference_text -> reference_x reference_y]} {
+    error "floorplan: no units or die area in $floorplan_reference_def"
+  }
+  set die_width   [expr {double($reference_x) / $reference_dbu}]
+  set die_height  [expr {double($reference_y) / $reference_dbu}]
+  set core_width  [expr {$die_width - 2.0 * $margin}]
+  set core_height [expr {$die_height - 2.0 * $margin}]
+  puts [format "outline: die %.3f x %.3f um from %s, utilization %.2f%%" $die_width $die_height \
+    $floorplan_reference_def [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+}
+
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
@@ -211,7 +230,39 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set_io_pin_constraint -pin_names [list "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"] \
     -region top:$strip_low-$strip_high
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+if {$floorplan_reference_def eq ""} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+}
+
+# With a reference floorplan every signal pin takes its layer, centre and
+# size from it, so that the pins of the grade are release 1.0's.
+if {$floorplan_reference_def ne ""} {
+  set pins_text [lindex [regexp -inline {\nPINS \d+ ;(.*?)\nEND PINS} $reference_text] 1]
+  set copied 0
+  foreach {whole name layer x0 y0 x1 y1 x y orientation} [regexp -all -inline -- \
+      {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;} $pins_text] {
+    if {$orientation ne "N"} {
+      error "floorplan: pin $name of $floorplan_reference_def has orientation $orientation"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: pin $name of $floorplan_reference_def is no port of this design"
+    }
+    set centre [list [expr {($x + ($x0 + $x1) / 2.0) / $reference_dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $reference_dbu}]]
+    set size   [list [expr {double($x1 - $x0) / $reference_dbu}] [expr {double($y1 - $y0) / $reference_dbu}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size -placed_status
+    incr copied
+  }
+  set signal_ports 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$copied != $signal_ports} {
+    error "floorplan: $copied pins copied from $floorplan_reference_def, the design has $signal_ports signal ports"
+  }
+  puts "floorplan: $copied pins placed as in $floorplan_reference_def"
+}
 
 # --------------------------------------------------------------
 # Taps

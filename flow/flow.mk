@@ -39,6 +39,10 @@ endif
 ifneq ($(CLK_CORE_PERIOD),)
 LAYOUT_ENV      += CLK_CORE_PERIOD='$(CLK_CORE_PERIOD)'
 endif
+ifneq ($(LAYOUT_REFERENCE_DEF),)
+LAYOUT_ENV      += LAYOUT_REFERENCE_DEF='$(LAYOUT_REFERENCE_DEF)'
+LAYOUT_COMMON   += $(LAYOUT_REFERENCE_DEF)
+endif
 
 # From the clock tree on, stages time the slow and fast corners together.
 # A global route may end over capacity only where a run says so.

@@ -15,6 +15,8 @@ set target_utilization   0.54
 set aspect_ratio         1.5
 set core_margin_um       1.08
 set site_name            asap7sc7p5t
+# Floorplan DEF whose die and signal pins a speed grade takes; none here
+set floorplan_reference_def {}
 
 # Macro field, from the core's east edge and centred vertically
 set macro_halo_um        2.5

@@ -18,6 +18,10 @@ GRADE_SETTINGS  := grade/settings.tcl
 GRADE_PATCHES   := $(ECO_PATCHES) $(sort $(wildcard grade/*.patch))
 GRADE_CONFIG    := signoff/$(GRADE_NAME).toml
 
+# Release 1.0's floorplan gives the grade its die and signal pins
+GRADE_REFERENCE_DEF := $(LAYOUT_DIR)/1_floorplan.def
+GRADE_READY     := $(GRADE_SRC)/.applied $(GRADE_REFERENCE_DEF)
+
 # One gcell edge, at the east end of the macro grid's M6 strap over data
 # macro 6 (110.0 um, 42.8 um), has one track: the macro blocks M2 and M4
 # below it and the strap takes the rest. Two nets crossed it in seven
@@ -41,7 +45,7 @@ $(GRADE_SRC)/.applied: $(GRADE_PATCHES) $(ECO_COPIED)
 GRADE_SIGNOFF_DIR := $(BUILD)/signoff/$(GRADE_NAME)
 GRADE_SUBMAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) RELEASE=2.0 \
                    CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
-                   GRT_OVERFLOW_LIMIT=$(GRADE_OVERFLOW_LIMIT) \
+                   GRT_OVERFLOW_LIMIT=$(GRADE_OVERFLOW_LIMIT) LAYOUT_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
                    IR_POWER=$(GRADE_SIGNOFF_DIR)/power/instances.tsv IR_LIMITS=signoff/$(GRADE_NAME).limits.toml \
                    HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_DIR)/report.json \
                    EXCEPTION_PREDICTIONS=$(GRADE_SRC)/scripts/exception_reach.tsv
@@ -51,17 +55,17 @@ GRADE_SUBMAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GR
 
 grade-src: $(GRADE_SRC)/.applied
 
-grade-synth: $(GRADE_SRC)/.applied
+grade-synth: $(GRADE_READY)
 	$(GRADE_SUBMAKE) synth
 
-grade-place: $(GRADE_SRC)/.applied
+grade-place: $(GRADE_READY)
 	$(GRADE_SUBMAKE) place
 
-grade-layout: $(GRADE_SRC)/.applied
+grade-layout: $(GRADE_READY)
 	$(GRADE_SUBMAKE) layout
 
 # Any stage or report of the grade by name: make grade-do TARGET=...
-grade-do: $(GRADE_SRC)/.applied
+grade-do: $(GRADE_READY)
 	$(GRADE_SUBMAKE) $(TARGET)
 
 # ------------------------------------------------------------
@@ -71,13 +75,13 @@ grade-do: $(GRADE_SRC)/.applied
 # release 1.1's final layout.
 GRADE_INPUTS    := $(ECO_FINAL_DEF) $(MACRO_VIEWS) $(BUMP_SOURCES)
 
-grade-handoff-views: $(GRADE_SRC)/.applied
+grade-handoff-views: $(GRADE_READY)
 	$(GRADE_SUBMAKE) layout handoff-views
 
-grade-signoff-scripts: $(GRADE_SRC)/.applied
+grade-signoff-scripts: $(GRADE_READY)
 	$(GRADE_SUBMAKE) signoff-scripts
 
-grade-handoff-check: $(GRADE_SRC)/.applied
+grade-handoff-check: $(GRADE_READY)
 	$(GRADE_SUBMAKE) handoff-check
 
 grade-signoff: $(GRADE_INPUTS) grade-handoff-views
@@ -85,7 +89,26 @@ grade-signoff: $(GRADE_INPUTS) grade-handoff-views
 	signoff run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(GRADE_SUBMAKE) signoff-scripts || status=1; \
 	$(GRADE_SUBMAKE) handoff-check || status=1; \
+	$(MAKE) --no-print-directory grade-abstract-check || status=1; \
 	exit $$status
+
+# The grade drops into release 1.1's place: its LEF abstract must equal
+# 1.1's in size, pins and obstructions, and its bump landings 1.1's.
+ABSTRACT_CHECK   = $(PYTHON) scripts/lef_compare.py
+ABSTRACT_CASES  := tests/cases/lef_compare
+
+.PHONY: grade-abstract-check
+grade-abstract-check:
+	@mkdir -p $(GRADE_BUILD)/checks
+	@status=0; $(ABSTRACT_CHECK) --reference $(ABSTRACT_CASES)_ref.lef --lef $(ABSTRACT_CASES)_bad.lef \
+	  --reference-bumps $(ABSTRACT_CASES)_ref.bumps.toml --bumps $(ABSTRACT_CASES)_bad.bumps.toml \
+	  > $(GRADE_BUILD)/checks/abstract_bad.txt 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || [ $$(grep -c '^FAIL' $(GRADE_BUILD)/checks/abstract_bad.txt) -ne 3 ]; then \
+	    cat $(GRADE_BUILD)/checks/abstract_bad.txt; echo "the abstract comparison did not fail its three bad items"; exit 1; fi
+	@echo "abstract comparison fails its bad case: $$(tail -1 $(GRADE_BUILD)/checks/abstract_bad.txt)"
+	$(ABSTRACT_CHECK) --reference $(ECO_BUILD)/handoff/$(TOP).lef --lef $(GRADE_BUILD)/handoff/$(TOP).lef \
+	  --reference-bumps $(ECO_BUILD)/handoff/$(TOP).bumps.toml --bumps $(GRADE_BUILD)/handoff/$(TOP).bumps.toml \
+	  | tee $(GRADE_BUILD)/checks/abstract.txt
 
 # Continuous integration of the grade's configuration
 grade-signoff-ci: $(GRADE_SRC)/.applied $(MACRO_VIEWS)
@@ -96,7 +119,7 @@ grade-signoff-ci: $(GRADE_SRC)/.applied $(MACRO_VIEWS)
 # ------------------------------------------------------------
 GRADE_PICTURE   := runs/$(GRADE_NAME)_final.png
 
-grade-pictures: $(GRADE_SRC)/.applied
+grade-pictures: $(GRADE_READY)
 	$(GRADE_SUBMAKE) layout ir-maps
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(GRADE_BUILD)/layout/final.def $(addprefix --lef ,$(SCAN_LEFS)) \
 	  --settings flow/settings.tcl --bumps $(BUMP_SOURCES) --title '$(GRADE_NAME), release 2.0' --out $(GRADE_PICTURE).part
@@ -115,10 +138,10 @@ CLASSES_PARASITICS ?= placement
 CLASSES_SLACK_MAX  ?= 0
 GRADE_CLASSES_DIR  := $(GRADE_BUILD)/classes
 
-grade-classes: $(GRADE_SRC)/.applied
+grade-classes: $(GRADE_READY)
 	@mkdir -p $(GRADE_CLASSES_DIR)
 	$(GRADE_SUBMAKE) $(GRADE_BUILD)/layout/$(CLASSES_STAGE).odb
-	env $(LAYOUT_ENV) CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
+	env $(LAYOUT_ENV) CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) LAYOUT_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
 	  NETLIST=$(GRADE_BUILD)/synth/$(TOP).v LAYOUT_LIBS='$(subst $(VIEWS_DIR),$(GRADE_BUILD)/views,$(LIB_SLOW))' \
 	  LAYOUT_IN=$(GRADE_BUILD)/layout/$(CLASSES_STAGE) LAYOUT_REPORTS=$(GRADE_CLASSES_DIR) \
 	  CLASSES_PARASITICS=$(CLASSES_PARASITICS) CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX) CLASSES_OUT=$(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).tsv \

@@ -6,6 +6,16 @@
 # changes one of release 1.0's settings for the grade.
 
 # --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+# The grade drops into release 1.0's place: its die and signal pins are
+# those of release 1.0's floorplan, which make names in the environment.
+if {![info exists ::env(LAYOUT_REFERENCE_DEF)] || $::env(LAYOUT_REFERENCE_DEF) eq ""} {
+  error "the grade's settings need LAYOUT_REFERENCE_DEF, release 1.0's floorplan"
+}
+set floorplan_reference_def $::env(LAYOUT_REFERENCE_DEF)
+
+# --------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------
 # Nearly every scan link that needed a hold buffer in the first routed
