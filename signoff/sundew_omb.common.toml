@@ -5,8 +5,9 @@
 # Releases 1.0 (sundew_omb), 1.1 (sundew_omb_eco1) and 2.0
 # (sundew_omb_1200) share the register files, the port settings that do
 # not follow the clk_core period, scan, crossings and workload. The
-# modes, whose constraints read the period, and the scan ports' budget
-# of half a period are in each release's own file.
+# modes, whose constraints read the period, the scan ports' budget of
+# half a period and the workload run, whose plusargs name the period in
+# release 2.0, are in each release's own file.
 
 # ------------------------------------------------------------
 # Register files
@@ -120,9 +121,3 @@ scheme = "other"
 from   = ["rst_core_n"]
 modes  = ["shift"]
 reason = "test_mode hands rst_core_n straight to the synchronous reset of the scan flops, and the tester holds it steady while shifting"
-
-# ------------------------------------------------------------
-# Power
-# ------------------------------------------------------------
-[power]
-workload = "test=workload"

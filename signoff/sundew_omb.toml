@@ -43,3 +43,10 @@ load_ff   = 2.0
 figure = "core_area_um2"
 min    = 20437
 max    = 20447
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+# The workload run's activity gives the power
+[power]
+workload = "test=workload"

@@ -61,3 +61,10 @@ reason = "release 2.0 drops into release 1.1's place: same outline, ports and pi
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.010
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+# The workload run's activity gives the power
+[power]
+workload = "+test=workload +period_ns=0.833"

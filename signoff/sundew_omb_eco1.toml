@@ -77,3 +77,10 @@ max    = 20
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.010
+
+# ------------------------------------------------------------
+# Power
+# ------------------------------------------------------------
+# The workload run's activity gives the power
+[power]
+workload = "test=workload"
