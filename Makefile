@@ -337,7 +337,7 @@ hold-classes: $(FINAL_NETLIST) $(HOLD_BASE)
 # Continuous integration
 # ------------------------------------------------------------
 # Each step runs in order; the first that fails ends the run.
-CI_STEPS       := signoff-ci eco-signoff-ci xcheck synth place equiv early floorplan-check
+CI_STEPS       := signoff-ci eco-signoff-ci grade-signoff-ci xcheck synth place equiv early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
