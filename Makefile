@@ -89,7 +89,7 @@ include eco/eco.mk
 # Release 2.0, the 1.2 GHz grade of release 1.1, built from synthesis
 include grade/grade.mk
 
-.PHONY: synth equiv early floorplan-check xcheck signoff-ci ci signoff clean
+.PHONY: synth equiv early floorplan-check xcheck signoff-ci ci signoff release10-signoff clean
 
 synth: $(SYNTH_NETLIST)
 
@@ -127,13 +127,22 @@ early: $(PLACED_DEF) $(MACRO_VIEWS)
 # SIGNOFF_ARGS = --record renews runs/signoff.csv.
 SIGNOFF_ARGS   ?=
 
-# Release 1.0 first, then release 1.1 from its ECO (eco/eco.mk).
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MACRO_VIEWS) $(BUMP_SOURCES) handoff-views
+# Release 1.0 first, then release 1.1 from its ECO (eco/eco.mk), then
+# release 2.0, the 1.2 GHz grade (grade/grade.mk); the last line gives
+# the time of the whole.
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory release10-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	echo "make signoff: releases 1.0, 1.1 and 2.0 in $$(( ($$(date +%s) - start + 30) / 60 )) minutes, exit status $$status"; \
+	exit $$status
+
+release10-signoff: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) $(MACRO_VIEWS) $(BUMP_SOURCES) handoff-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------

@@ -150,7 +150,7 @@ foreach class $classes {
     report_checks -path_delay max -from $start -to $end -fields {slew cap fanout} -format full_clock_expanded
   }
   set report [open $base.rpt a]
-  puts $report "## class $class, worst of $count($class) failing endpoints"
+  puts $report "## class $class, worst of $count($class) endpoints with setup slack under $slack_max ps"
   puts $report $text
   close $report
 }
