@@ -41,12 +41,14 @@ $(GRADE_SRC)/.applied: $(GRADE_PATCHES) $(ECO_COPIED)
 
 # The same Makefile in the grade's build folder. Own checks read the
 # grade's limits, sign-off report and exception predictions, and the
-# hand-off views carry release 2.0.
+# hand-off views carry release 2.0. Sign-off measures no workload power
+# at 833 ps (signoff/pending), so the own IR maps take the stand-in power
+# of grade-power-standin below.
 GRADE_SIGNOFF_DIR := $(BUILD)/signoff/$(GRADE_NAME)
 GRADE_SUBMAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) RELEASE=2.0 \
                    CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
                    GRT_OVERFLOW_LIMIT=$(GRADE_OVERFLOW_LIMIT) LAYOUT_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
-                   IR_POWER=$(GRADE_SIGNOFF_DIR)/power/instances.tsv IR_LIMITS=signoff/$(GRADE_NAME).limits.toml \
+                   IR_POWER=$(STANDIN_TABLE) IR_LIMITS=signoff/$(GRADE_NAME).limits.toml \
                    HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_DIR)/report.json \
                    EXCEPTION_PREDICTIONS=$(GRADE_SRC)/scripts/exception_reach.tsv
 
@@ -87,6 +89,7 @@ grade-handoff-check: $(GRADE_READY)
 grade-signoff: $(GRADE_INPUTS) grade-handoff-views
 	@status=0; \
 	signoff run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory grade-power-standin || status=1; \
 	$(GRADE_SUBMAKE) signoff-scripts || status=1; \
 	$(GRADE_SUBMAKE) handoff-check || status=1; \
 	$(MAKE) --no-print-directory grade-abstract-check || status=1; \
@@ -211,3 +214,108 @@ grade-bench-standin: $(STANDIN_BASE)/obj/bench $(STANDIN_FIXED)/obj/bench
 	done < $(STANDIN_LOGS)/runs.txt; \
 	echo "bench stand-in at $(STANDIN_PERIOD_NS) ns: $$((runs - failed)) of $$runs runs pass, $$failed fail (NONE: no verdict)"; \
 	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------
+# Workload power stand-in at the grade's period
+# ------------------------------------------------------------
+# Sign-off's power and IR checks take their activity from the locked
+# bench's workload, which fails at 833 ps. Here the workload of the
+# mended copy runs on the grade's routed netlist in Verilator, with zero
+# delay, the platform's RVT logic cell models, two-state models of the
+# sequential cells (grade/standin/sequential_cells.v), wrappers of both
+# for LVT and SLVT, and the register files' models. A module bound into
+# the bench dumps a VCD of the design over the workload's own window of
+# 4000 cycles (STANDIN_WINDOW=run: from both resets to the end of the
+# run). The same run on the unmended copy must be refused first. The
+# timer takes each instance's power at SS from the routed DEF, sign-off's
+# SS parasitics, the functional constraints with propagated clocks and
+# the VCD, and the project's IR maps are drawn from that table. None of
+# it stands for sign-off's own power or IR figures.
+STANDIN_POWER_DIR     := $(STANDIN_DIR)/power
+STANDIN_WINDOW        ?= workload
+STANDIN_MIN_GBPS      := 38.0
+STANDIN_MIN_ANNOTATED := 0.95
+STANDIN_RUN_LIMIT_S   := 1800
+STANDIN_NETLIST       := $(GRADE_BUILD)/layout/final.v
+STANDIN_DEF           := $(GRADE_BUILD)/layout/final.def
+STANDIN_SPEF          := $(GRADE_SIGNOFF_DIR)/parasitics/SS.spef
+STANDIN_TABLE         := $(STANDIN_POWER_DIR)/instances.tsv
+STANDIN_MONITOR       := grade/standin/activity_window.sv
+STANDIN_CELL_DIR      := $(PLATFORM_DIR)/verilog/stdcell
+STANDIN_CELLS         := $(addprefix $(STANDIN_CELL_DIR)/asap7sc7p5t_,INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v \
+                           AO_RVT_TT_201020.v OA_RVT_TT_201020.v) grade/standin/sequential_cells.v
+STANDIN_ALIASES       := $(STANDIN_POWER_DIR)/cell_aliases.v
+STANDIN_ACTIVITY       = $(PYTHON) scripts/workload_activity.py
+STANDIN_MACRO_MW       = $(shell $(PYTHON) -c 'import sys, tomllib; \
+                           print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' \
+                           signoff/$(GRADE_NAME).limits.toml)
+
+# The bench is traced whole, and the timer picks the design by its
+# scope. The model's fast path is built at -O1.
+STANDIN_GATES          = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                         --x-initial unique --x-assign unique --trace --trace-underscore \
+                         -j $(BENCH_THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
+                         --top-module sundew_omb_tb
+STANDIN_RUN_ARGS       = +test=workload +period_ns=$(STANDIN_PERIOD_NS) +activity_window=$(STANDIN_WINDOW)
+
+.PHONY: grade-power-standin
+
+$(STANDIN_ALIASES): scripts/cell_aliases.py $(STANDIN_CELLS)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_aliases.py $(STANDIN_CELLS) --flavour L --flavour SL --out $@
+
+# The bench copy's file list, without the RTL of the design but its
+# package, with the cell models and the routed netlist: $(1) copy,
+# $(2) build folder
+standin_gates = rm -rf $(2) && mkdir -p $(2) && \
+  { printf '%s\n' $(STANDIN_CELLS) $(STANDIN_CELL_DIR)/empty.v $(STANDIN_ALIASES) $(STANDIN_NETLIST) && \
+    awk '!/^\$$FLOW_HOME/ && !(/^rtl\/(omb_|sundew_omb)/ && $$0 != "rtl/omb_pkg.sv") { print "$(1)/" $$0 }' $(1)/tb/bench.f && \
+    echo $(STANDIN_MONITOR); } > $(2)/files.f && \
+  grep -qx '$(1)/rtl/omb_pkg.sv' $(2)/files.f && \
+  /usr/bin/time -f 'gate-level build wall %e s, peak %M kB' -o $(2)/build.time \
+    $(STANDIN_GATES) -f $(2)/files.f -Mdir $(2)/obj -o bench > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+
+# One build at a time, so that make -j stays within BENCH_THREADS
+$(STANDIN_POWER_DIR)/unpatched/obj/bench: $(STANDIN_BASE)/obj/bench $(STANDIN_NETLIST) $(STANDIN_ALIASES) $(STANDIN_MONITOR) \
+                                          | $(STANDIN_FIXED)/obj/bench
+	$(call standin_gates,$(STANDIN_BASE),$(STANDIN_POWER_DIR)/unpatched)
+
+$(STANDIN_POWER_DIR)/patched/obj/bench: $(STANDIN_FIXED)/obj/bench $(STANDIN_NETLIST) $(STANDIN_ALIASES) $(STANDIN_MONITOR) \
+                                        | $(STANDIN_POWER_DIR)/unpatched/obj/bench
+	$(call standin_gates,$(STANDIN_FIXED),$(STANDIN_POWER_DIR)/patched)
+
+# $(1): build folder, which takes the VCD and the log
+standin_workload = /usr/bin/time -f 'workload run wall %e s, peak %M kB' -o $(1)/run.time \
+  timeout $(STANDIN_RUN_LIMIT_S) $(1)/obj/bench $(STANDIN_RUN_ARGS) +activity_vcd=$(1)/dump.vcd > $(1)/run.log 2>&1
+
+grade-power-standin: $(STANDIN_POWER_DIR)/unpatched/obj/bench $(STANDIN_POWER_DIR)/patched/obj/bench \
+                     $(MACRO_VIEWS) $(STANDIN_DEF) $(STANDIN_SPEF) scripts/workload_power.tcl scripts/workload_activity.py
+# bad case
+	@$(call standin_workload,$(STANDIN_POWER_DIR)/unpatched) || true
+	@rm -f $(STANDIN_POWER_DIR)/unpatched/dump.vcd
+	@status=0; $(STANDIN_ACTIVITY) check $(STANDIN_POWER_DIR)/unpatched/run.log --min-gbps $(STANDIN_MIN_GBPS) \
+	  --window $(STANDIN_WINDOW) > $(STANDIN_POWER_DIR)/unpatched/verdict.txt || status=$$?; \
+	  cat $(STANDIN_POWER_DIR)/unpatched/verdict.txt; \
+	  if [ $$status -ne 1 ]; then echo "the workload on the unpatched bench was not refused (exit $$status)"; exit 1; fi
+	@echo "workload on the unpatched bench refused"
+# mended run
+	$(call standin_workload,$(STANDIN_POWER_DIR)/patched) || { tail -5 $(STANDIN_POWER_DIR)/patched/run.log; exit 1; }
+	@cat $(STANDIN_POWER_DIR)/patched/run.time
+	$(STANDIN_ACTIVITY) check $(STANDIN_POWER_DIR)/patched/run.log --min-gbps $(STANDIN_MIN_GBPS) --window $(STANDIN_WINDOW)
+	$(STANDIN_ACTIVITY) cut --log $(STANDIN_POWER_DIR)/patched/run.log --vcd $(STANDIN_POWER_DIR)/patched/dump.vcd \
+	  --out $(STANDIN_POWER_DIR)/activity.vcd
+	rm -f $(STANDIN_POWER_DIR)/patched/dump.vcd
+# power
+	/usr/bin/time -f 'power wall %e s, peak %M kB' -o $(STANDIN_POWER_DIR)/power.time \
+	  env CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) POWER_LIBS='$(LIB_SLOW)' POWER_DEF='$(STANDIN_DEF)' POWER_SPEF='$(STANDIN_SPEF)' \
+	  POWER_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SCAN_LEFS)' POWER_SDC='$(SDC_FUNC)' \
+	  POWER_VCD='$(STANDIN_POWER_DIR)/activity.vcd' POWER_SCOPE=sundew_omb_tb/dut POWER_BAD_SCOPE=sundew_omb_tb \
+	  POWER_WINDOW="$$(sed -n 's/^ACTIVITY window //p' $(STANDIN_POWER_DIR)/patched/run.log)" \
+	  POWER_MIN_ANNOTATED=$(STANDIN_MIN_ANNOTATED) POWER_MACRO_MW='$(STANDIN_MACRO_MW)' \
+	  POWER_TABLE='$(STANDIN_TABLE)' POWER_SUMMARY='$(STANDIN_POWER_DIR)/summary.txt' \
+	  $(OPENROAD) -threads 4 scripts/workload_power.tcl > $(STANDIN_POWER_DIR)/power.log 2>&1 < /dev/null \
+	  || { tail -20 $(STANDIN_POWER_DIR)/power.log; exit 1; }
+	@cat $(STANDIN_POWER_DIR)/summary.txt $(STANDIN_POWER_DIR)/power.time
+# IR maps of the grade from this table, on the layout that it was taken
+# from: the routed DEF and the bump map are not remade here
+	$(GRADE_SUBMAKE) -o $(STANDIN_DEF) -o $(GRADE_BUILD)/layout/3_pdn.odb ir-maps IR_POWER=$(STANDIN_TABLE)
