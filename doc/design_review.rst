@@ -197,3 +197,90 @@ L20  The change needs its datasheet text, model      minor     Interface 2.4, 5.
      statement and tests.                                      specification 17, eco patches of the    of release 1.1
                                                                bench and model.
 ===  ==============================================  ========  ======================================  ==============================
+
+Release 2.0 grade review
+========================
+
+The plan of release 2.0, the 1.2 GHz grade (Sundew-OMB specification,
+section 18), was reviewed from the requirements, that section and the
+trial of run 14 alone, by working concrete cases through it:
+``mesh_bready`` into the response unit with 333 ps outside, the gather
+loop with all 44 slots open, the 512-bit line read across the macro field
+to the east edge, hold at FF with more SLVT cells, IR at the higher power
+from the same bumps, and the port-register window with another tree. The
+table gives findings G1 to G18 with the same columns; the figures in the
+fix column are those of run 15, the grade's closure (layout of commit
+ec51352) and its sign-off (commit 43231a5).
+
+===  ==============================================  ========  ======================================  ==============================
+ID   Failing case                                    Severity  Fix                                     Covered by
+===  ==============================================  ========  ======================================  ==============================
+G1   The W2 loop missed by up to 82 ps at placement  serious   Closed without an RTL change. The       run 15 classes by stage;
+     (run 14), and the plan's levers named no gain             repair after the clock tree, with       sign-off slack of run 15
+     for it; useful skew cannot help slot-to-slot              propagated clocks, took the loop to
+     paths, and the buffer choice and free list lie            +31.1 ps on the router's extraction
+     in the loop.                                              (run 15); section 18.3 now counts the
+                                                               buffer choice and free list in the
+                                                               loop.
+G2   Synthesis met its estimate by 3.2 ps and        moderate  None needed at the final figures: no    run 15, sign-off slack of run
+     placement then lost about 85 ps; the loop                 tighter synthesis target, no            15
+     start beat[301] drives 29 loads and the slot              duplicated register, flops keep LVT or
+     flop's setup reads 39.7 ps.                               RVT.
+G3   Section 14 asks placed timing within 5% of the  moderate  Stated in section 18.5: the grade went  run 14, run 15
+     period (41.65 ps) before the first full pass;             on to the tree with the placed miss,
+     the grade placed at -82.4 ps.                             since the placed repair times ideal
+                                                               clocks; after the tree the stage met
+                                                               with +31.1 ps.
+G4   Run 14 gave the tree's two builds in one        serious   Record corrected: the second build was  run 15 step 1; own clock check
+     sentence, which read as the second being                  30 ps later and over 350 ps. BUFx16f
+     earlier; the larger buffer was chosen on the              at the upper levels was chosen by
+     first build's figure.                                     trial: 307.0 to 346.5 ps at placement
+                                                               against 334.0 to 356.5.
+G5   Macro inputs need 63 ps of hold with the        serious   The lead stays at 40 ps plus 12 ps for  own clock check (lead at FF);
+     uncertainty; a 30 ps lead with a 30 ps W3 path            routing; the routed lead at FF is 44.9  sign-off hold of run 15
+     gives -3 ps, below the +10 ps target.                     to 58.5 ps and every macro pin meets
+                                                               hold in sign-off's +13.4 ps at FF.
+G6   The locked bench fails 9 of 12 runs at 833 ps   serious   Listed open in signoff/pending with     make grade-bench-standin; make
+     (start-up before hresetn, sweep phases), so               what was seen; the start-up-mended      grade-power-standin
+     throughput, coverage, mutants, gate runs,                 copy runs apart from sign-off (10 of
+     power and IR are not judged by sign-off.                  12 pass, 38.42 GB/s), and its workload
+                                                               gives the stand-in power and IR.
+G7   mesh_bready into the response unit had +34.6    moderate  Closed by the repair after the tree:    sign-off slack of run 15
+     ps at 909 ps; at 833 ps the estimate is -10 ps            +37.5 ps at SS in sign-off, the
+     with the capture register at the mean, worse              grade's worst path, with the port
+     if early.                                                 registers 320.9 to 339.6 ps.
+G8   The response unit's done marks missed by 51.2   moderate  Closed by the repair after the tree:    run 15 classes
+     ps and the W queue counters by 59.6 ps at                 response +34.7 ps, other classes +32.2
+     placement, with no lever named.                           ps on the router's extraction; no
+                                                               placement change.
+G9   The line read estimate (about 540 ps) was       moderate  The macro's own derate replaces the 5%  run 15 classes (line-read row)
+     untested, and the derates' combination                    cell derate on its arcs; the line read
+     unstated.                                                 has +495.5 ps on the routed layout.
+G10  More SLVT speeds short paths at FF and hold     moderate  SLVT ended at 6.8%; hold +13.4 ps at    sign-off slack of run 15; make
+     buffers on loop endpoints cost setup.                     FF with setup +37.5 ps at SS; hold      hold-classes
+                                                               buffers counted by class.
+G11  The hold plan gave no count, area or            moderate  Hold buffers 2,219 (171.0 um2) against  run 15; own scan and layout
+     utilization, and band stitching could                     6,835 in release 1.1; chains 855 to     checks
+     unbalance the chains.                                     856 flops; utilization 53.9% placed.
+G12  IR at the higher power was scaled, leakage      moderate  IR maps from the grade's own routed     make grade-power-standin, run
+     left out, and the activity rests on the                   power: the stand-in workload on the     15
+     failing bench.                                            routed netlist, leakage at the final
+                                                               Vt mix.
+G13  The port window of 5% is 41.65 ps, and the 305  moderate  Sign-off holds 41.65 ps itself (port    sign-off clocks of run 15; own
+     ps floor came from release 1.0's routed shift.            skew 15.6 ps at SS); the routed port    clock check
+                                                               registers lie at 320.9 to 339.6 ps,
+                                                               20.9 ps above the window's floor.
+G14  The neighbours' budgets shrink with the period  moderate  The locked limits give the budgets as   integration notes section 12
+     (mesh 364 to 333 ps, link 455 to 417 ps).                 shares of the period; the integration
+                                                               notes state the grade's numbers for
+                                                               the chip.
+G15  The Vt rule named flops and clock buffers, but  minor     vt-check also fails on an SLVT clock    own vt-check (964 clock
+     only flops and clock gates were checked; the              tree buffer; the grade's root buffers   buffers, none SLVT)
+     root delay buffers could be SLVT.                         are LVT or RVT only.
+G16  Section 18.8 said 38.4 GB/s is 0.1% above the   minor     Corrected, with the busy share of       spec section 18.8
+     limit; it is 1.1%.                                        98.9%.
+G17  0.9 mW x 909/833 is 0.982 mW, not 0.99 mW.      minor     None: the limits round the estimates    locked limits
+                                                               up, as section 18.1 now says.
+G18  Synthesis gave fewer cells at the tighter       minor     Not explained; not investigated.        none
+     clock (48,201 against 50,716).
+===  ==============================================  ========  ======================================  ==============================

@@ -667,3 +667,101 @@ Hold at FF is +12.0 ps in both modes in release 1.1, against +5.9 ps in
 release 1.0, so the block keeps more of the margin that flat timing at the
 top takes. The worst setup path is the new lookup term of the AW path, at
 +28.7 ps at SS (release 1.0: +34.6 ps from ``mesh_bready``).
+
+12 Release 2.0
+==============
+
+Release 2.0 is the 1.2 GHz grade of release 1.1: the same function, LATE
+included, with clk_core at 833 ps (Sundew-OMB specification, section 18).
+It is a new layout from synthesis, in release 1.0's outline, with release
+1.0's die, signal pins, macro places, bump map and power grid, so it takes
+release 1.1's place on the chip. Its LEF abstract equals release 1.1's in
+size, pins, obstructions and bump landings (``make grade-abstract-check``,
+run 15). ``make signoff`` writes its views to ``build/g1200/handoff`` with
+the same files as section 1 and runs the trial of section 1.1 on them.
+
+The port budgets are shares of the period, so the neighbours' budgets
+change with it. The table gives the numbers of release 2.0.
+
+=========  ==============  ===========  ===========================
+Port       Period          Block        Neighbour (period less block)
+=========  ==============  ===========  ===========================
+``mesh_``  833 ps          333 ps       500 ps
+``rc_``    833 ps          417 ps       416 ps
+``ahb_``   2,500 ps        1,125 ps     1,375 ps
+=========  ==============  ===========  ===========================
+
+The table lists what the integrator redoes when moving from release 1.1 to
+release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - View
+     - Changed
+     - To redo
+   * - ``sundew_omb.v``
+     - yes
+     - read the new netlist; every instance name of the logic is new
+   * - ``sundew_omb_SS.lib``, ``sundew_omb_FF.lib``
+     - yes
+     - time the top at 1.2 GHz with the new models
+   * - ``sundew_omb_SS.spef``, ``sundew_omb_FF.spef``
+     - yes
+     - read the new parasitics for flat timing
+   * - ``sdc/*.sdc``
+     - yes
+     - use the new files: clk_core at 833 ps, the budgets above, new
+       reference registers
+   * - ``sundew_omb.gds``
+     - yes
+     - merge the new GDS
+   * - ``sundew_omb.lef``, ``sundew_omb.bumps.toml``
+     - no, except the release and commit in the header comment
+     - nothing; pins, obstructions and bump landings are release 1.1's
+   * - ``ir/*``
+     - yes
+     - read the new maps, drawn from the stand-in power below
+   * - Scan chains
+     - yes
+     - take the new chains into the test program: 16 chains of 855 to
+       856 flops, ordered anew
+
+The power at 1.2 GHz is not a sign-off figure: sign-off's power check
+takes its activity from the testbench's workload, which fails at 833 ps
+(section 10, and ``signoff/pending``). ``make grade-power-standin`` runs the
+workload of the start-up-mended testbench on the routed netlist and takes
+the power at SS from the routed layout and sign-off's SS parasitics; the
+same method gave release 1.1 within 0.7% of sign-off's figure. The table
+gives the stand-in power of release 2.0 against release 1.1's sign-off
+power (run 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Power at SS, workload
+     - Release 1.1 (sign-off, 909 ps)
+     - Release 2.0 (stand-in, 833 ps)
+   * - Standard cells
+     - 13.55 mW
+     - 15.44 mW
+   * - of which clock network
+     - 3.11 mW
+     - 3.88 mW
+   * - of which leakage
+     - 0.52 mW
+     - 0.67 mW
+   * - Register files (estimates)
+     - 16.31 mW
+     - 17.73 mW
+   * - Total
+     - 29.86 mW
+     - 33.17 mW
+   * - Static drop at 1.25 times, VDD / VSS
+     - 1.45% / 1.83%
+     - 1.37% / 1.86%
+
+The top keeps its own drop on each rail within 3% less the block's figure,
+as in section 7, now against release 2.0's 1.86% on VSS.

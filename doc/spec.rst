@@ -1174,7 +1174,9 @@ and 76 ps less period), so it needs about 10 ps from placement or sizing.
 Of the 833 ps period, the W2 decision keeps about 725 to 745 ps after 27 ps
 of uncertainty, 5% OCV (about 42 ps) and the setup time of the slot flops,
 which reads 20 to 40 ps at SS with the slews of a placed net. Section 12.4
-estimated the loop at about 640 ps in a cluster about 50 um across. The trial
+estimated the loop at about 640 ps in a cluster about 50 um across; in the
+RTL the loop also holds the buffer choice and the free list of the line
+buffers, which W2 takes from. The trial
 of run 14 placed it at 848.7 ps on its worst path, which ends in the count
 of valid slots that only STATUS reads, with the closing marks, candidates and
 buffer choice up to about 80 ps short and the response unit's done marks
@@ -1212,10 +1214,17 @@ where a report shows that the ones before cannot close it.
    review. The candidate is the count of valid slots, which only STATUS reads
    and which can be taken a cycle later.
 
+Section 14 asks placed timing within 5% of the period (41.65 ps) before the
+first full pass. The grade's placement missed by 82.4 ps with ideal clocks
+(run 14), and went on to the clock tree, whose repair times the clock gates'
+early branches and the skew that the placed repair cannot see; the stage
+after the tree met with +31.1 ps (run 15).
+
 The clock tree of release 1.0 uses LVT buffers up to BUFx12. In the trial
 its registers came out at 334.0 to 356.5 ps before any root buffer, over the
-350 ps limit, so the grade's tree may use the larger LVT buffers (BUFx16f at
-the upper levels) to come in under it; clock buffers stay LVT or RVT.
+350 ps limit. The grade's tree takes BUFx16f at the upper levels and LVT or
+RVT root delay buffers only; clock buffers stay LVT or RVT, which the own
+threshold voltage check now checks for every clock tree buffer.
 
 18.6 Hold
 ---------
@@ -1229,9 +1238,15 @@ Almost every scan link that needs a hold buffer joins registers behind
 different clock gates, whose branches are clocked tens of picoseconds apart.
 The grade's chains are therefore stitched so that, within bands of a fixed
 height, the registers of one clock gate follow each other
-(``scan_gate_band_um``), which leaves fewer links between branches. Delay
-cells on the scan inputs alone (``scan_hold_delay_cell``) were tried as the
-second fix; the run record says whether they paid. The macros keep their
+(``scan_gate_band_um``, 20 um), which leaves fewer links between branches:
+4,412 hold buffers at the tree stage without it, 1,015 with it (run 15).
+Delay cells on the scan inputs alone (``scan_hold_delay_cell``) were tried
+as the second fix: 2,255 hold cells of 169.1 um2 against 2,219 of
+171.0 um2 without them, 1.1% less area for 36 more cells, so the grade does
+not use them.
+The grade's die and signal pins are copied from release 1.0's floorplan
+(``floorplan_reference_def``), since its own pin placement from its own
+netlist moved 843 of 867 pins. The macros keep their
 clock lead, so their inputs need no hold buffers, and the routed repair keeps
 14 ps in hand at every corner and mode, so that sign-off reads at least
 +10 ps with its own extraction.
@@ -1243,6 +1258,14 @@ The workload power grows with the clock: release 1.1's 29.86 mW at SS is
 about 32.6 mW at 833 ps with the scaled register file estimates, leakage
 apart. Static drop is linear in current, so release 1.1's 1.83% at 1.25 times
 its power becomes about 2.0% from the same bumps, against the limit of 3%.
+Sign-off measures no power at 833 ps, since its activity comes from the
+locked bench's workload (section 18.8). ``make grade-power-standin`` runs the
+workload of the start-up-mended bench on the routed netlist and takes each
+instance's power at SS from the routed layout, sign-off's parasitics and the
+run's activity; the own IR maps are drawn from it. It gave release 1.1
+29.65 to 30.03 mW against sign-off's 29.86 mW, and release 2.0 33.17 mW
+(leakage 0.67 mW), with 1.37% on VDD and 1.86% on VSS at 1.25 times (run
+15).
 
 18.8 Throughput and the bench
 -----------------------------

@@ -147,6 +147,36 @@ the standard-cell area after the stage, macros apart.
      - 0
      - 0
      - 9,563 (1.0), 9,829 (1.1)
+   * - 14
+     - c39f637
+     - release 2.0 trial: synthesis at 833 ps and placement with release
+       1.0's settings; the clock stage stopped on its window
+     - -82.4 (placed, ideal clocks)
+     - -14,755
+     - not judged
+     - not run
+     - not run
+     - see record
+   * - 15
+     - ec51352 (layout), 43231a5 (sign-off)
+     - release 2.0 closure: LVT tree with BUFx16f, chains by clock gate,
+       release 1.0's die and pins, 16 ps routed hold margin; whole
+       sign-off SIGNOFF OPEN (bench-bound checks pending)
+     - +37.5
+     - 0
+     - +13.4, both modes (FF)
+     - 1 edge at global route (allowed), 0 routed
+     - 0
+     - 9,554
+   * - 16
+     - 1109df0
+     - releases 1.0, 1.1 and 2.0, make signoff from a clean checkout
+     - +34.6 (1.0), +28.7 (1.1), +37.5 (2.0)
+     - 0
+     - +5.9 (1.0), +12.0 (1.1), +13.4 (2.0), both modes (FF)
+     - 0
+     - 0
+     - 9,563 (1.0), 9,829 (1.1), 9,554 (2.0)
 
 2 Records
 =========
@@ -191,3 +221,10 @@ run-pictures``.
 and ``sundew_omb_eco1_VSS_ir.png`` are those of release 1.1, drawn by ``make
 eco-pictures`` from the ECO's final DEF and IR maps of the build that
 ``runs/signoff.csv`` records, whose final DEF equals run 13's.
+* 14: ``14_grade_trial.rst``, the 1.2 GHz grade synthesized and placed
+  with release 1.0's settings, and its failing endpoints by class.
+* 15: ``15_grade_closure.rst``, the grade's closure steps, each with the
+  report that called for it, its hold repair by class, and its whole
+  sign-off on the working tree.
+* 16: ``16_release_2_0_signoff.rst``, ``make signoff`` of the three
+  releases from a clean checkout.
