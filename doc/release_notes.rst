@@ -330,3 +330,104 @@ additions.
 * Software must wait for writes looked up before LATE was set (Sundew-OMB
   interface, section 5.2); no run covers that procedure.
 
+
+7 Release 2.0
+=============
+
+Release 2.0 is the 1.2 GHz grade of release 1.1: release 1.1's function,
+LATE included, laid out anew from synthesis with clk_core at 833 ps, in
+release 1.0's die, pins, macro places, bump map and grid (Sundew-OMB
+specification, section 18). ``make signoff`` builds and signs off releases
+1.0, 1.1 and 2.0 in that order. The views of release 2.0 are in
+``build/g1200/handoff``, and section 12 of the integration datasheet lists
+what the chip team redoes. The table identifies the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Level name in sign-off
+     - ``sundew_omb_1200``, with the locked limits of that name; the top
+       module stays ``sundew_omb``
+   * - Release
+     - 2.0 (``RELEASE`` of the grade's hand-off)
+   * - Commit and run
+     - 1109df0, run 16, ``make signoff`` from a clean checkout of
+       that commit, which built and signed off all three releases; the
+       closure is run 15
+   * - Sign-off result
+     - SIGNOFF OPEN, not signed off: 23 checks passed, the frozen check
+       against release 1.1 and the hold and core-area goals included; open,
+       with their rows in ``signoff/pending``, the bench, gate runs,
+       coverage, mutants, power, IR and the two throughput goals, which
+       the locked bench stops at 833 ps
+   * - RTL
+     - release 1.1's (the patches of ``eco/``); no RTL patch of its own
+
+The table gives each target of release 2.0 against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit at 833 ps
+     - Release 1.1 (run 13)
+     - Release 2.0 (run 16)
+   * - Throughput in and out
+     - at least 38.0 GB/s
+     - 35.2 and 35.2 GB/s at 909 ps
+     - not measured by sign-off, whose locked bench fails at 833 ps;
+       38.42 and 38.42 GB/s with the start-up-mended copy
+   * - Setup, functional mode, SS
+     - no negative slack
+     - +28.7 ps
+     - +37.5 ps
+   * - Hold, both modes, FF
+     - at least +10 ps
+     - +12.0 ps
+     - +13.4 ps
+   * - clk_core insertion at SS
+     - at most 350 ps
+     - 302.1 to 340.6 ps
+     - 312.0 to 340.6 ps
+   * - Port registers at SS
+     - 300 to 350 ps, within 5% of the mean
+     - 306.4 to 324.0 ps
+     - 320.9 to 339.6 ps; 15.6 ps from the mean
+   * - Macro clock lead at FF
+     - at least 30 ps
+     - 44.1 to 56.3 ps
+     - 44.9 to 58.5 ps
+   * - SLVT share
+     - at most 35%
+     - 4.9%
+     - 6.8%
+   * - Static IR drop at 1.25 x workload power
+     - at most 3% per rail
+     - VDD 1.45%, VSS 1.83%
+     - VDD 1.37%, VSS 1.86% from the stand-in power (33.17 mW); not judged by sign-off
+   * - Scan chains
+     - 16, within 10%
+     - 854 to 865 flops
+     - 855 to 856 flops
+   * - Outline, pins, bump landings
+     - release 1.1's
+     - not applicable
+     - equal (sign-off's frozen check, the abstract comparison)
+
+Open items of release 2.0, besides those of section 5:
+
+* sign-off is open, not passed: the locked bench releases the core reset
+  before the AHB reset ends and its AHB master drops the queued register
+  accesses, so 9 of its 12 runs fail at 833 ps, and with them the gate
+  runs, coverage, mutants, power, IR and the throughput goals
+  (``signoff/pending``);
+* the throughput, power and IR of release 2.0 come from the start-up-mended
+  copy of the bench, run apart from sign-off, and the two reset sweeps fail
+  in that copy too, on the phase of the clocks;
+* the grade's global route ends with one gcell edge one track over
+  capacity, over data macro 6, which the detailed router clears;
+* hold is +13.4 ps on one RC set.

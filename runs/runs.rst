@@ -207,6 +207,13 @@ the standard-cell area after the stage, macros apart.
 * 13: ``13_release_1_1_signoff.rst``, ``make signoff`` of both releases
   from a clean checkout, with the ECO's change list, its worst paths, the
   two releases side by side and the drivers without parasitics.
+* 14: ``14_grade_trial.rst``, the 1.2 GHz grade synthesized and placed
+  with release 1.0's settings, and its failing endpoints by class.
+* 15: ``15_grade_closure.rst``, the grade's closure steps, each with the
+  report that called for it, its hold repair by class, and its whole
+  sign-off on the working tree.
+* 16: ``16_release_2_0_signoff.rst``, ``make signoff`` of the three
+  releases from a clean checkout.
 
 The layout picture ``sundew_omb_final.png`` is drawn by ``make
 run-pictures`` (``scripts/layout_picture.py``) from the final DEF of run
@@ -221,10 +228,8 @@ run-pictures``.
 and ``sundew_omb_eco1_VSS_ir.png`` are those of release 1.1, drawn by ``make
 eco-pictures`` from the ECO's final DEF and IR maps of the build that
 ``runs/signoff.csv`` records, whose final DEF equals run 13's.
-* 14: ``14_grade_trial.rst``, the 1.2 GHz grade synthesized and placed
-  with release 1.0's settings, and its failing endpoints by class.
-* 15: ``15_grade_closure.rst``, the grade's closure steps, each with the
-  report that called for it, its hold repair by class, and its whole
-  sign-off on the working tree.
-* 16: ``16_release_2_0_signoff.rst``, ``make signoff`` of the three
-  releases from a clean checkout.
+
+``sundew_omb_1200_final.png`` and ``sundew_omb_1200_VDD_ir.png`` and
+``sundew_omb_1200_VSS_ir.png`` are those of release 2.0, drawn by ``make
+grade-pictures`` from the grade's final DEF (byte for byte run 16's) and
+the IR maps of its stand-in power.
