@@ -343,6 +343,25 @@ hold-classes: $(FINAL_NETLIST) $(HOLD_BASE)
 	  | tee $(CHECK_DIR)/hold_classes.txt
 
 # ------------------------------------------------------------
+# Synthesized cells by kind
+# ------------------------------------------------------------
+# The synthesized netlists of releases 1.0, 1.1 and 2.0 as the build
+# holds them (make synth, eco-synth and grade-synth), by cell kind and
+# threshold flavour, with the area of the slow Liberty files.
+.PHONY: cell-kinds
+
+CELL_KINDS          = $(PYTHON) scripts/cell_kinds.py $(addprefix --liberty ,$(LIB_SLOW))
+CELL_KINDS_NETLISTS := 1.0=$(SYNTH_NETLIST) 1.1=$(ECO_SYNTH_NETLIST) 2.0=$(GRADE_BUILD)/synth/$(TOP).v
+
+cell-kinds: $(MACRO_VIEWS)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; $(CELL_KINDS) bad=tests/cases/cell_kinds_bad.v > $(CHECK_DIR)/cell_kinds_bad.txt || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL .*unknown master MUX2x1_ASAP7_75t_R' $(CHECK_DIR)/cell_kinds_bad.txt; then \
+	    cat $(CHECK_DIR)/cell_kinds_bad.txt; echo "the cell kind table did not fail on its unknown master (exit $$status)"; exit 1; fi
+	@echo "cell kind table fails its bad case: $$(tail -1 $(CHECK_DIR)/cell_kinds_bad.txt)"
+	$(CELL_KINDS) $(CELL_KINDS_NETLISTS) --tsv $(CHECK_DIR)/cell_kinds.tsv | tee $(CHECK_DIR)/cell_kinds.txt
+
+# ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
 # Each step runs in order; the first that fails ends the run.
