@@ -8,7 +8,10 @@
 # build folder of its own, with the grade's period and the layout
 # settings of grade/settings.tcl. Its sources are copies of rtl/,
 # model/ and tb/ with release 1.1's patches and then the grade's own
-# (grade/*.patch, none so far) applied; the checkout is never patched.
+# applied; the checkout is never patched. The grade's patches are its
+# bench: grade/bench.patch makes the bench run at any clk_core period,
+# and grade/bench_late.patch does the same for release 1.1's LATE tests.
+# The RTL and the reference model are release 1.1's.
 GRADE_NAME      := $(TOP)_1200
 GRADE_BUILD     := $(BUILD)/g1200
 GRADE_SRC       := $(GRADE_BUILD)/src
@@ -40,15 +43,13 @@ $(GRADE_SRC)/.applied: $(GRADE_PATCHES) $(ECO_COPIED)
 	touch $@
 
 # The same Makefile in the grade's build folder. Own checks read the
-# grade's limits, sign-off report and exception predictions, and the
-# hand-off views carry release 2.0. Sign-off measures no workload power
-# at 833 ps (signoff/pending), so the own IR maps take the stand-in power
-# of grade-power-standin below.
+# grade's limits, sign-off report, workload power and exception
+# predictions, and the hand-off views carry release 2.0.
 GRADE_SIGNOFF_DIR := $(BUILD)/signoff/$(GRADE_NAME)
 GRADE_SUBMAKE    = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) RELEASE=2.0 \
                    CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) LAYOUT_GRADE_SETTINGS=$(GRADE_SETTINGS) \
                    GRT_OVERFLOW_LIMIT=$(GRADE_OVERFLOW_LIMIT) LAYOUT_REFERENCE_DEF=$(GRADE_REFERENCE_DEF) \
-                   IR_POWER=$(STANDIN_TABLE) IR_LIMITS=signoff/$(GRADE_NAME).limits.toml \
+                   IR_POWER=$(GRADE_SIGNOFF_DIR)/power/instances.tsv IR_LIMITS=signoff/$(GRADE_NAME).limits.toml \
                    HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_DIR)/report.json \
                    EXCEPTION_PREDICTIONS=$(GRADE_SRC)/scripts/exception_reach.tsv
 
@@ -89,7 +90,6 @@ grade-handoff-check: $(GRADE_READY)
 grade-signoff: $(GRADE_INPUTS) grade-handoff-views
 	@status=0; \
 	signoff run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory grade-power-standin || status=1; \
 	$(GRADE_SUBMAKE) signoff-scripts || status=1; \
 	$(GRADE_SUBMAKE) handoff-check || status=1; \
 	$(MAKE) --no-print-directory grade-abstract-check || status=1; \
@@ -150,172 +150,3 @@ grade-classes: $(GRADE_READY)
 	  CLASSES_PARASITICS=$(CLASSES_PARASITICS) CLASSES_SLACK_MAX=$(CLASSES_SLACK_MAX) CLASSES_OUT=$(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).tsv \
 	  $(PNR) scripts/path_classes.tcl > $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log 2>&1 || { tail -20 $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).log; exit 1; }
 	cat $(GRADE_CLASSES_DIR)/$(CLASSES_STAGE).txt
-
-# ------------------------------------------------------------
-# Bench start-up stand-in at the grade's period
-# ------------------------------------------------------------
-# The bench releases the core reset before hresetn rises, and its first
-# read of the core is dropped by the AHB master without an ERROR. At
-# 833 ps the register writes after it are dropped as well, so
-# grade/standin/bench_startup.patch makes that read wait for hresetn.
-# The patch is not one of GRADE_PATCHES and sign-off never sees it:
-# the bench is built from copies of the grade's sources with and
-# without it, the workload must fail on the copy without it, and then
-# every plusargs entry of the grade's design file runs on the patched
-# copy. The target fails when any run fails or ends without a verdict.
-STANDIN_DIR       := $(GRADE_BUILD)/standin
-STANDIN_PATCH     := grade/standin/bench_startup.patch
-STANDIN_BASE      := $(STANDIN_DIR)/unpatched
-STANDIN_FIXED     := $(STANDIN_DIR)/patched
-STANDIN_LOGS      := $(STANDIN_DIR)/logs
-STANDIN_JOBS      := 4
-STANDIN_LIMIT_S   := 900
-STANDIN_PERIOD_NS  = $(shell $(PYTHON) -c 'print($(GRADE_PERIOD_PS) / 1000.0)')
-
-standin_copy       = rm -rf $(1) && mkdir -p $(1) && cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb $(1)/
-standin_build      = cd $(1) && $(BENCH_VERILATE) > build.log 2>&1 || { tail -20 build.log; exit 1; }
-
-.PHONY: grade-bench-standin
-
-$(STANDIN_BASE)/obj/bench: $(GRADE_SRC)/.applied
-	$(call standin_copy,$(STANDIN_BASE))
-	$(call standin_build,$(STANDIN_BASE))
-
-# One build at a time, so that make -j stays within BENCH_THREADS
-$(STANDIN_FIXED)/obj/bench: $(GRADE_SRC)/.applied $(STANDIN_PATCH) | $(STANDIN_BASE)/obj/bench
-	$(call standin_copy,$(STANDIN_FIXED))
-	patch -d $(STANDIN_FIXED) -p1 --no-backup-if-mismatch < $(STANDIN_PATCH)
-	$(call standin_build,$(STANDIN_FIXED))
-
-grade-bench-standin: $(STANDIN_BASE)/obj/bench $(STANDIN_FIXED)/obj/bench
-	@rm -rf $(STANDIN_LOGS) && mkdir -p $(STANDIN_LOGS)
-	@$(PYTHON) -c 'import json, sys; [print(" ".join([word for word in entry.split() if not word.startswith("+period_ns=")] + [sys.argv[2]])) \
-	  for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(GRADE_DESIGN) +period_ns=$(STANDIN_PERIOD_NS) > $(STANDIN_LOGS)/runs.txt
-	@test -s $(STANDIN_LOGS)/runs.txt || { echo "no plusargs entries in $(GRADE_DESIGN)"; exit 1; }
-# bad case
-	@$(STANDIN_BASE)/obj/bench +test=workload +period_ns=$(STANDIN_PERIOD_NS) > $(STANDIN_LOGS)/unpatched_workload.log 2>&1 || true
-	@grep -q '^BENCH FAIL' $(STANDIN_LOGS)/unpatched_workload.log || \
-	  { tail -5 $(STANDIN_LOGS)/unpatched_workload.log; echo "the workload did not fail on the unpatched bench"; exit 1; }
-	@echo "unpatched workload at $(STANDIN_PERIOD_NS) ns fails: $$(grep -m1 '^BENCH FAIL' $(STANDIN_LOGS)/unpatched_workload.log)"
-# runs on the patched copy
-	@seq 1 $$(wc -l < $(STANDIN_LOGS)/runs.txt) | xargs -P $(STANDIN_JOBS) -n 1 sh -c \
-	  'timeout $(STANDIN_LIMIT_S) $(STANDIN_FIXED)/obj/bench $$(sed -n "$$1p" $(STANDIN_LOGS)/runs.txt) \
-	   > $(STANDIN_LOGS)/run$$1.log 2>&1; echo $$? > $(STANDIN_LOGS)/run$$1.rc' run
-	@runs=0; failed=0; \
-	while read -r plusargs; do \
-	  runs=$$((runs + 1)); log=$(STANDIN_LOGS)/run$$runs.log; \
-	  if grep -q '^BENCH FAIL' $$log; then verdict=FAIL; \
-	  elif grep -qx 'BENCH PASS' $$log && [ "$$(cat $(STANDIN_LOGS)/run$$runs.rc 2>/dev/null)" = 0 ]; then verdict=PASS; \
-	  else verdict=NONE; fi; \
-	  [ $$verdict = PASS ] || failed=$$((failed + 1)); \
-	  printf '%-3s %-5s %s\n' $$runs $$verdict "$$plusargs"; \
-	  grep '^FIGURE' $$log | sed 's/^/          /' || true; \
-	  grep -m1 '^BENCH FAIL:' $$log | sed 's/^/          /' || true; \
-	done < $(STANDIN_LOGS)/runs.txt; \
-	echo "bench stand-in at $(STANDIN_PERIOD_NS) ns: $$((runs - failed)) of $$runs runs pass, $$failed fail (NONE: no verdict)"; \
-	[ $$failed -eq 0 ]
-
-# ------------------------------------------------------------
-# Workload power stand-in at the grade's period
-# ------------------------------------------------------------
-# Sign-off's power and IR checks take their activity from the locked
-# bench's workload, which fails at 833 ps. Here the workload of the
-# mended copy runs on the grade's routed netlist in Verilator, with zero
-# delay, the platform's RVT logic cell models, two-state models of the
-# sequential cells (grade/standin/sequential_cells.v), wrappers of both
-# for LVT and SLVT, and the register files' models. A module bound into
-# the bench dumps a VCD of the design over the workload's own window of
-# 4000 cycles (STANDIN_WINDOW=run: from both resets to the end of the
-# run). The same run on the unmended copy must be refused first. The
-# timer takes each instance's power at SS from the routed DEF, sign-off's
-# SS parasitics, the functional constraints with propagated clocks and
-# the VCD, and the project's IR maps are drawn from that table. None of
-# it stands for sign-off's own power or IR figures.
-STANDIN_POWER_DIR     := $(STANDIN_DIR)/power
-STANDIN_WINDOW        ?= workload
-STANDIN_MIN_GBPS      := 38.0
-STANDIN_MIN_ANNOTATED := 0.95
-STANDIN_RUN_LIMIT_S   := 1800
-STANDIN_NETLIST       := $(GRADE_BUILD)/layout/final.v
-STANDIN_DEF           := $(GRADE_BUILD)/layout/final.def
-STANDIN_SPEF          := $(GRADE_SIGNOFF_DIR)/parasitics/SS.spef
-STANDIN_TABLE         := $(STANDIN_POWER_DIR)/instances.tsv
-STANDIN_MONITOR       := grade/standin/activity_window.sv
-STANDIN_CELL_DIR      := $(PLATFORM_DIR)/verilog/stdcell
-STANDIN_CELLS         := $(addprefix $(STANDIN_CELL_DIR)/asap7sc7p5t_,INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v \
-                           AO_RVT_TT_201020.v OA_RVT_TT_201020.v) grade/standin/sequential_cells.v
-STANDIN_ALIASES       := $(STANDIN_POWER_DIR)/cell_aliases.v
-STANDIN_ACTIVITY       = $(PYTHON) scripts/workload_activity.py
-STANDIN_MACRO_MW       = $(shell $(PYTHON) -c 'import sys, tomllib; \
-                           print(" ".join(f"{k} {v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' \
-                           signoff/$(GRADE_NAME).limits.toml)
-
-# The bench is traced whole, and the timer picks the design by its
-# scope. The model's fast path is built at -O1.
-STANDIN_GATES          = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                         --x-initial unique --x-assign unique --trace --trace-underscore \
-                         -j $(BENCH_THREADS) -MAKEFLAGS 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1' \
-                         --top-module sundew_omb_tb
-STANDIN_RUN_ARGS       = +test=workload +period_ns=$(STANDIN_PERIOD_NS) +activity_window=$(STANDIN_WINDOW)
-
-.PHONY: grade-power-standin
-
-$(STANDIN_ALIASES): scripts/cell_aliases.py $(STANDIN_CELLS)
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/cell_aliases.py $(STANDIN_CELLS) --flavour L --flavour SL --out $@
-
-# The bench copy's file list, without the RTL of the design but its
-# package, with the cell models and the routed netlist: $(1) copy,
-# $(2) build folder
-standin_gates = rm -rf $(2) && mkdir -p $(2) && \
-  { printf '%s\n' $(STANDIN_CELLS) $(STANDIN_CELL_DIR)/empty.v $(STANDIN_ALIASES) $(STANDIN_NETLIST) && \
-    awk '!/^\$$FLOW_HOME/ && !(/^rtl\/(omb_|sundew_omb)/ && $$0 != "rtl/omb_pkg.sv") { print "$(1)/" $$0 }' $(1)/tb/bench.f && \
-    echo $(STANDIN_MONITOR); } > $(2)/files.f && \
-  grep -qx '$(1)/rtl/omb_pkg.sv' $(2)/files.f && \
-  /usr/bin/time -f 'gate-level build wall %e s, peak %M kB' -o $(2)/build.time \
-    $(STANDIN_GATES) -f $(2)/files.f -Mdir $(2)/obj -o bench > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
-
-# One build at a time, so that make -j stays within BENCH_THREADS
-$(STANDIN_POWER_DIR)/unpatched/obj/bench: $(STANDIN_BASE)/obj/bench $(STANDIN_NETLIST) $(STANDIN_ALIASES) $(STANDIN_MONITOR) \
-                                          | $(STANDIN_FIXED)/obj/bench
-	$(call standin_gates,$(STANDIN_BASE),$(STANDIN_POWER_DIR)/unpatched)
-
-$(STANDIN_POWER_DIR)/patched/obj/bench: $(STANDIN_FIXED)/obj/bench $(STANDIN_NETLIST) $(STANDIN_ALIASES) $(STANDIN_MONITOR) \
-                                        | $(STANDIN_POWER_DIR)/unpatched/obj/bench
-	$(call standin_gates,$(STANDIN_FIXED),$(STANDIN_POWER_DIR)/patched)
-
-# $(1): build folder, which takes the VCD and the log
-standin_workload = /usr/bin/time -f 'workload run wall %e s, peak %M kB' -o $(1)/run.time \
-  timeout $(STANDIN_RUN_LIMIT_S) $(1)/obj/bench $(STANDIN_RUN_ARGS) +activity_vcd=$(1)/dump.vcd > $(1)/run.log 2>&1
-
-grade-power-standin: $(STANDIN_POWER_DIR)/unpatched/obj/bench $(STANDIN_POWER_DIR)/patched/obj/bench \
-                     $(MACRO_VIEWS) $(STANDIN_DEF) $(STANDIN_SPEF) scripts/workload_power.tcl scripts/workload_activity.py
-# bad case
-	@$(call standin_workload,$(STANDIN_POWER_DIR)/unpatched) || true
-	@rm -f $(STANDIN_POWER_DIR)/unpatched/dump.vcd
-	@status=0; $(STANDIN_ACTIVITY) check $(STANDIN_POWER_DIR)/unpatched/run.log --min-gbps $(STANDIN_MIN_GBPS) \
-	  --window $(STANDIN_WINDOW) > $(STANDIN_POWER_DIR)/unpatched/verdict.txt || status=$$?; \
-	  cat $(STANDIN_POWER_DIR)/unpatched/verdict.txt; \
-	  if [ $$status -ne 1 ]; then echo "the workload on the unpatched bench was not refused (exit $$status)"; exit 1; fi
-	@echo "workload on the unpatched bench refused"
-# mended run
-	$(call standin_workload,$(STANDIN_POWER_DIR)/patched) || { tail -5 $(STANDIN_POWER_DIR)/patched/run.log; exit 1; }
-	@cat $(STANDIN_POWER_DIR)/patched/run.time
-	$(STANDIN_ACTIVITY) check $(STANDIN_POWER_DIR)/patched/run.log --min-gbps $(STANDIN_MIN_GBPS) --window $(STANDIN_WINDOW)
-	$(STANDIN_ACTIVITY) cut --log $(STANDIN_POWER_DIR)/patched/run.log --vcd $(STANDIN_POWER_DIR)/patched/dump.vcd \
-	  --out $(STANDIN_POWER_DIR)/activity.vcd
-	rm -f $(STANDIN_POWER_DIR)/patched/dump.vcd
-# power
-	/usr/bin/time -f 'power wall %e s, peak %M kB' -o $(STANDIN_POWER_DIR)/power.time \
-	  env CLK_CORE_PERIOD=$(GRADE_PERIOD_PS) POWER_LIBS='$(LIB_SLOW)' POWER_DEF='$(STANDIN_DEF)' POWER_SPEF='$(STANDIN_SPEF)' \
-	  POWER_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SCAN_LEFS)' POWER_SDC='$(SDC_FUNC)' \
-	  POWER_VCD='$(STANDIN_POWER_DIR)/activity.vcd' POWER_SCOPE=sundew_omb_tb/dut POWER_BAD_SCOPE=sundew_omb_tb \
-	  POWER_WINDOW="$$(sed -n 's/^ACTIVITY window //p' $(STANDIN_POWER_DIR)/patched/run.log)" \
-	  POWER_MIN_ANNOTATED=$(STANDIN_MIN_ANNOTATED) POWER_MACRO_MW='$(STANDIN_MACRO_MW)' \
-	  POWER_TABLE='$(STANDIN_TABLE)' POWER_SUMMARY='$(STANDIN_POWER_DIR)/summary.txt' \
-	  $(OPENROAD) -threads 4 scripts/workload_power.tcl > $(STANDIN_POWER_DIR)/power.log 2>&1 < /dev/null \
-	  || { tail -20 $(STANDIN_POWER_DIR)/power.log; exit 1; }
-	@cat $(STANDIN_POWER_DIR)/summary.txt $(STANDIN_POWER_DIR)/power.time
-# IR maps of the grade from this table, on the layout that it was taken
-# from: the routed DEF and the bump map are not remade here
-	$(GRADE_SUBMAKE) -o $(STANDIN_DEF) -o $(GRADE_BUILD)/layout/3_pdn.odb ir-maps IR_POWER=$(STANDIN_TABLE)
