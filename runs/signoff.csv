@@ -14,6 +14,8 @@ sundew_omb,setup_slack_ns,0.034613
 sundew_omb,synth_cells,50654
 sundew_omb,timed_endpoints,58674
 sundew_omb,wire_length_um,459383
+sundew_omb_1200,bench_egress_gbps,38.42
+sundew_omb_1200,bench_ingress_gbps,38.42
 sundew_omb_1200,cell_area_um2,9554.49
 sundew_omb_1200,core_area_um2,20441.8
 sundew_omb_1200,die_area_um2,21077.2
@@ -22,6 +24,7 @@ sundew_omb_1200,exceptions,12
 sundew_omb_1200,hold_slack_ns,0.013404
 sundew_omb_1200,max_delays_ns,3.333
 sundew_omb_1200,period_ns,0.833
+sundew_omb_1200,power_mw,32.9692
 sundew_omb_1200,setup_slack_ns,0.037546
 sundew_omb_1200,synth_cells,48201
 sundew_omb_1200,timed_endpoints,58736
