@@ -177,6 +177,26 @@ the standard-cell area after the stage, macros apart.
      - 0
      - 0
      - 9,563 (1.0), 9,829 (1.1), 9,554 (2.0)
+   * - 17
+     - 84fbba4
+     - the grade's bench repaired: runs at 0.909, 0.833 and 1.25 ns,
+       catches, releases 1.0 and 1.1 at 909 ps (make grade-bench-repair)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not judged
+   * - 18
+     - 84fbba4
+     - releases 1.0, 1.1 and 2.0.1, make signoff from a clean checkout;
+       release 2.0's layout SIGNOFF PASS with the repaired bench
+     - +34.6 (1.0), +28.7 (1.1), +37.5 (2.0)
+     - 0
+     - +5.9 (1.0), +12.0 (1.1), +13.4 (2.0), both modes (FF)
+     - 0
+     - 0
+     - 9,563 (1.0), 9,829 (1.1), 9,554 (2.0)
 
 2 Records
 =========
@@ -214,6 +234,13 @@ the standard-cell area after the stage, macros apart.
   sign-off on the working tree.
 * 16: ``16_release_2_0_signoff.rst``, ``make signoff`` of the three
   releases from a clean checkout.
+* 17: ``17_bench_repair.rst``, the grade's bench repaired for any clk_core
+  period: the faults, the patch by task, the runs at three periods, the
+  catches on scratch copies, the repair on releases 1.0's and 1.1's
+  benches, and the synthesized cells by kind.
+* 18: ``18_release_2_0_1_signoff.rst``, ``make signoff`` of the three
+  releases from a clean checkout, with release 2.0 signed off on the
+  repaired bench.
 
 The layout picture ``sundew_omb_final.png`` is drawn by ``make
 run-pictures`` (``scripts/layout_picture.py``) from the final DEF of run
@@ -231,5 +258,5 @@ eco-pictures`` from the ECO's final DEF and IR maps of the build that
 
 ``sundew_omb_1200_final.png`` and ``sundew_omb_1200_VDD_ir.png`` and
 ``sundew_omb_1200_VSS_ir.png`` are those of release 2.0, drawn by ``make
-grade-pictures`` from the grade's final DEF (byte for byte run 16's) and
-the IR maps of its stand-in power.
+grade-pictures`` from the grade's final DEF (byte for byte run 16's) and,
+for the maps, from sign-off's workload power of run 18.
