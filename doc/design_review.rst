@@ -240,11 +240,12 @@ G5   Macro inputs need 63 ps of hold with the        serious   The lead stays at
      uncertainty; a 30 ps lead with a 30 ps W3 path            routing; the routed lead at FF is 44.9  sign-off hold of run 15
      gives -3 ps, below the +10 ps target.                     to 58.5 ps and every macro pin meets
                                                                hold in sign-off's +13.4 ps at FF.
-G6   The locked bench fails 9 of 12 runs at 833 ps   serious   Listed open in signoff/pending with     make grade-bench-standin; make
-     (start-up before hresetn, sweep phases), so               what was seen; the start-up-mended      grade-power-standin
-     throughput, coverage, mutants, gate runs,                 copy runs apart from sign-off (10 of
-     power and IR are not judged by sign-off.                  12 pass, 38.42 GB/s), and its workload
-                                                               gives the stand-in power and IR.
+G6   The locked bench fails 9 of 12 runs at 833 ps   serious   Release 2.0.1 repairs the grade's       make grade-bench-repair; the
+     (start-up before hresetn, sweep phases), so               bench (section 18.8, B1 to B6): the     sign-off of release 2.0.1
+     throughput, coverage, mutants, gate runs,                 start-up waits for both resets, a
+     power and IR are not judged by sign-off.                  cut-off transfer is no answer, and the
+                                                               sweeps set their phase by a computed
+                                                               delay. Sign-off judges all of them.
 G7   mesh_bready into the response unit had +34.6    moderate  Closed by the repair after the tree:    sign-off slack of run 15
      ps at 909 ps; at 833 ps the estimate is -10 ps            +37.5 ps at SS in sign-off, the
      with the capture register at the mean, worse              grade's worst path, with the port
@@ -262,10 +263,10 @@ G10  More SLVT speeds short paths at FF and hold     moderate  SLVT ended at 6.8
 G11  The hold plan gave no count, area or            moderate  Hold buffers 2,219 (171.0 um2) against  run 15; own scan and layout
      utilization, and band stitching could                     6,835 in release 1.1; chains 855 to     checks
      unbalance the chains.                                     856 flops; utilization 53.9% placed.
-G12  IR at the higher power was scaled, leakage      moderate  IR maps from the grade's own routed     make grade-power-standin, run
-     left out, and the activity rests on the                   power: the stand-in workload on the     15
-     failing bench.                                            routed netlist, leakage at the final
-                                                               Vt mix.
+G12  IR at the higher power was scaled, leakage      moderate  IR maps from the grade's own routed     sign-off power and IR of
+     left out, and the activity rests on the                   power: sign-off's workload power of     release 2.0.1; own ir-maps
+     failing bench.                                            the repaired bench, leakage at the
+                                                               final Vt mix.
 G13  The port window of 5% is 41.65 ps, and the 305  moderate  Sign-off holds 41.65 ps itself (port    sign-off clocks of run 15; own
      ps floor came from release 1.0's routed shift.            skew 15.6 ps at SS); the routed port    clock check
                                                                registers lie at 320.9 to 339.6 ps,
@@ -281,6 +282,69 @@ G16  Section 18.8 said 38.4 GB/s is 0.1% above the   minor     Corrected, with t
      limit; it is 1.1%.                                        98.9%.
 G17  0.9 mW x 909/833 is 0.982 mW, not 0.99 mW.      minor     None: the limits round the estimates    locked limits
                                                                up, as section 18.1 now says.
-G18  Synthesis gave fewer cells at the tighter       minor     Not explained; not investigated.        none
-     clock (48,201 against 50,716).
+G18  Synthesis gave fewer cells at the tighter       minor     Explained, no change: each bit of the   make cell-kinds; run 17,
+     clock (48,201 against 50,716).                            ordering table's 44 x 44 dependency     section 8
+                                                               matrix is an inverter, AO32 and AND2
+                                                               at 909 ps and an OA33 and NOR2 at 833
+                                                               ps (1,936 cells), the response unit's
+                                                               matrix likewise (387); area -32.2 um2.
+===  ==============================================  ========  ======================================  ==============================
+
+Release 2.0.1 bench review
+==========================
+
+The repair of the grade's bench in release 2.0.1 (Sundew-OMB
+specification, section 18.8) was reviewed from the requirements, the
+interface document, the locked bench and the repair alone: each changed
+task was read against the old one for a check that the repair weakens or
+a case that it no longer reaches, and the repaired bench was run at 31
+clk_core periods from 0.6 to 1.6 ns, with scratch copies that print when
+events of the two clocks and the resets meet. The table gives findings B1
+to B6 with the same columns; each fix is in the repair as run 17 records
+it.
+
+===  ==============================================  ========  ======================================  ==============================
+ID   Failing case                                    Severity  Fix                                     Covered by
+===  ==============================================  ========  ======================================  ==============================
+B1   The sweeps put their transfers' hclk edge at    moderate  The phase is the point of the window    run 17, section 4: phases and
+     0.5 or 0.75 of clk_core. At 909 ps and 1.0 ns             nearest its middle whose hclk edges     their distance at each period
+     the later hclk edges of a case then met                   keep at least 1/16 of a cycle from
+     clk_core edges and the quarter-cycle point                clk_core edges and from the quarter
+     where ``rst_core_n`` moves: at 909 ps the core            point; each sweep prints the distance
+     reset fell 1 ps before the hclk edge that                 that its transfers kept.
+     divides two rows of the interface's reset
+     table (k = 2 and k = 13), so which row a case
+     tested rested on rounding and on the order of
+     processes.
+B2   At a period of no whole number of picoseconds   moderate  The period is rounded to whole          run 17, section 7: twelve runs
+     (0.8333 ns) the clock, which takes whole                  picoseconds when it is read, and        at 0.8333 and 0.9091 ns
+     picoseconds, drifted from the phases that the             printed; the phase check measures from
+     bench computes (104 of 108 aligned edges off              the latest clk_core edge.
+     by more than 0.02 of a cycle), the phase check
+     used the same formula and passed, and
+     ``late_ahb_reset`` failed ("AW not presented
+     in the first clk_core cycle").
+B3   ``late_core_reset`` no longer sends background  minor     Kept. Long bursts ahead of the cut      ``+test=core_reset,...``:
+     bursts of 8 to 80 beats.                                  burst fill the line slots, and the      late writes unanswered at each
+                                                               older late lines must leave before its  reset (printed)
+                                                               fifth beat is taken, so the case
+                                                               cannot be reached with them; long
+                                                               bursts cut by a core reset stay in
+                                                               ``core_reset``.
+B4   Callers that push a transfer and wait for it    minor     ``wait_transfer`` fails on a transfer   run 17, section 5 (case
+     directly (region programming, the register                cut off by an AHB reset; no caller of   ``no_wait``)
+     test's bursts, C2, the sweeps' length                     it expects one, and the reset tests
+     measurements, the first read after both                   that do count their outcomes without
+     resets, the ATTR read after a core reset)                 it. Region programming fails on any
+     did not notice a cut-off transfer.                        of its five writes that gets ERROR or
+                                                               is cut off.
+B5   ``wait_core_ready`` could wait without bound    minor     It fails after 400 hclk cycles.         run 17, section 5 (case
+     for a reset that never ends.                                                                      ``hold_reset``)
+B6   Older reset tests applied resets shorter than   minor     They take ``core_reset_minimum()`` and  reset runs of run 17 at every
+     the minimum at some periods: 12 clk_core                  at least the AHB minimum, and wait for  period
+     cycles is 9.996 ns at 833 ps, below 4 hclk                the registers before reading them
+     cycles, and 5 hclk cycles is below 12                     after the mid-burst reset.
+     clk_core cycles above 1.042 ns; a read right
+     after the mid-burst core reset did not wait
+     for the registers.
 ===  ==============================================  ========  ======================================  ==============================

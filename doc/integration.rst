@@ -722,20 +722,19 @@ release 2.0.
      - nothing; pins, obstructions and bump landings are release 1.1's
    * - ``ir/*``
      - yes
-     - read the new maps, drawn from the stand-in power below
+     - read the new maps, drawn from sign-off's workload power below
+       (release 2.0.1)
    * - Scan chains
      - yes
      - take the new chains into the test program: 16 chains of 855 to
        856 flops, ordered anew
 
-The power at 1.2 GHz is not a sign-off figure: sign-off's power check
-takes its activity from the testbench's workload, which fails at 833 ps
-(section 10, and ``signoff/pending``). ``make grade-power-standin`` runs the
-workload of the start-up-mended testbench on the routed netlist and takes
-the power at SS from the routed layout and sign-off's SS parasitics; the
-same method gave release 1.1 within 0.7% of sign-off's figure. The table
-gives the stand-in power of release 2.0 against release 1.1's sign-off
-power (run 13).
+Release 2.0.1 signs release 2.0's layout off with the grade's bench
+repaired, so the power at 1.2 GHz is sign-off's: the workload run at
+833 ps on the routed netlist, at SS, with the register files at the
+locked estimates. The table gives it against release 1.1's sign-off power
+(run 13); release 2.0's stand-in figure of 33.17 mW, from a copy of the
+bench with only its start-up mended, was 0.6% above it.
 
 .. list-table::
    :header-rows: 1
@@ -743,25 +742,28 @@ power (run 13).
 
    * - Power at SS, workload
      - Release 1.1 (sign-off, 909 ps)
-     - Release 2.0 (stand-in, 833 ps)
+     - Release 2.0.1 (sign-off, 833 ps, run 18)
    * - Standard cells
      - 13.55 mW
-     - 15.44 mW
+     - 15.10 mW
    * - of which clock network
      - 3.11 mW
-     - 3.88 mW
+     - 3.85 mW
    * - of which leakage
      - 0.52 mW
      - 0.67 mW
    * - Register files (estimates)
      - 16.31 mW
-     - 17.73 mW
+     - 17.87 mW
    * - Total
      - 29.86 mW
-     - 33.17 mW
-   * - Static drop at 1.25 times, VDD / VSS
+     - 32.97 mW
+   * - Static drop at the power, VDD / VSS (sign-off)
+     - 1.19% / 1.49%
+     - 1.14% / 1.50%
+   * - Static drop at 1.25 times, VDD / VSS (own maps)
      - 1.45% / 1.83%
-     - 1.37% / 1.86%
+     - 1.37% / 1.85%
 
 The top keeps its own drop on each rail within 3% less the block's figure,
-as in section 7, now against release 2.0's 1.86% on VSS.
+as in section 7, now against release 2.0.1's 1.85% on VSS.

@@ -431,3 +431,72 @@ Open items of release 2.0, besides those of section 5:
 * the grade's global route ends with one gcell edge one track over
   capacity, over data macro 6, which the detailed router clears;
 * hold is +13.4 ps on one RC set.
+
+8 Release 2.0.1
+===============
+
+Release 2.0.1 signs off release 2.0's layout, byte for byte run 16's,
+with the grade's bench repaired so that it runs at any clk_core period
+(Sundew-OMB specification, section 18.8). The RTL, the constraints, the
+layout and the hand-off views of release 2.0 are unchanged, except the IR
+maps, which now take sign-off's workload power. The table identifies the
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Level name in sign-off
+     - ``sundew_omb_1200``
+   * - Release
+     - 2.0.1; the hand-off views keep release 2.0's name, as their layout
+       is release 2.0's
+   * - Commit and run
+     - 84fbba4, run 18, ``make signoff`` from a clean checkout of that
+       commit, which built and signed off all three releases; the bench
+       repair is run 17
+   * - Sign-off result
+     - SIGNOFF PASS: 30 checks passed, the rest not applicable (antenna,
+       rebuilt views, levels, faults)
+   * - Bench
+     - release 1.1's with ``grade/bench.patch`` and
+       ``grade/bench_late.patch``; ``tb/``, ``model/`` and ``eco/`` are
+       unchanged, so releases 1.0 and 1.1 keep their bench and sign-off
+
+The table gives the figures that sign-off now judges for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit at 833 ps
+     - Release 2.0.1 (run 18)
+   * - Throughput in and out
+     - at least 38.0 GB/s
+     - 38.42 and 38.42 GB/s
+   * - Coverage, lines and branches
+     - at least 90%
+     - 100% (723 of 723) and 100% (235 of 235)
+   * - Mutants caught, all and control
+     - at least 85% and 70%
+     - 28 of 30 and 20 of 20
+   * - Workload power at SS
+     - reported
+     - 32.97 mW, 17.87 mW of it in the register files (estimates)
+   * - Static IR drop at the workload power
+     - at most 2.4% per rail
+     - VDD 1.14%, VSS 1.50%
+   * - Static IR drop at 1.25 x workload power (own maps)
+     - at most 3% per rail
+     - VDD 1.37%, VSS 1.85%
+
+Open items of release 2.0.1, besides those of section 5: the grade's
+global route ends with one gcell edge one track over capacity, over data
+macro 6, which the detailed router clears, left for the grade's next
+layout change; hold is +13.4 ps on one RC set; ``late_core_reset`` runs
+with background writes of at most five beats (review row B3). Section 7's
+open items on the locked bench, the stand-in power and the stand-in IR are
+closed by this release.

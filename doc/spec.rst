@@ -1258,28 +1258,57 @@ The workload power grows with the clock: release 1.1's 29.86 mW at SS is
 about 32.6 mW at 833 ps with the scaled register file estimates, leakage
 apart. Static drop is linear in current, so release 1.1's 1.83% at 1.25 times
 its power becomes about 2.0% from the same bumps, against the limit of 3%.
-Sign-off measures no power at 833 ps, since its activity comes from the
-locked bench's workload (section 18.8). ``make grade-power-standin`` runs the
-workload of the start-up-mended bench on the routed netlist and takes each
-instance's power at SS from the routed layout, sign-off's parasitics and the
-run's activity; the own IR maps are drawn from it. It gave release 1.1
-29.65 to 30.03 mW against sign-off's 29.86 mW, and release 2.0 33.17 mW
-(leakage 0.67 mW), with 1.37% on VDD and 1.86% on VSS at 1.25 times (run
-15).
+Sign-off takes the power from the workload run of the grade's bench
+(section 18.8) on the routed netlist, with the register files at the locked
+estimates, and the own IR maps take its instance power. Release 2.0.1's
+sign-off (run 18) gave 32.97 mW at SS, 15.10 mW of it in the standard cells
+(clock network 3.85 mW, leakage 0.67 mW) and 17.87 mW in the register
+files, and a static drop of 1.14% on VDD and 1.50% on VSS at that power.
+Before the bench was repaired, release 2.0 took a stand-in from the
+workload of a copy of the bench with only its start-up mended, run on the
+routed netlist in Verilator and timed at SS apart from sign-off: 33.17 mW
+(run 15), 0.6% above sign-off's figure.
 
 18.8 Throughput and the bench
 -----------------------------
 
 The block takes one beat per cycle, so 833 ps gives 38.42 GB/s in and out,
 1.1% above the limit of 38.0 GB/s; the sustained run must keep 98.9% of its
-cycles busy. The locked bench runs every run at
-``+period_ns=0.833``. Its start-up releases the core reset after 20 clk_core
-cycles, before the AHB reset ends, and its AHB master drops the transfers
-queued while ``hresetn`` is low and marks them done without an error. At
-909 ps only the first read is dropped, before any register is written; at
-833 ps the register writes after it are dropped as well, and 9 of the 12
-runs fail. Its reset sweeps also wait for four hclk phases of clk_core,
-which the ratio of 3.0012 at 833 ps does not walk. The bench is locked, so
-these items stay open in the sign-off's pending list. ``make
-grade-bench-standin`` runs the 12 runs on a copy of the bench whose start-up
-waits for ``hresetn``, apart from sign-off.
+cycles busy. Every run of the grade takes ``+period_ns=0.833``.
+
+The grade's bench is release 1.1's with the patches of ``grade/``
+(release 2.0.1), which make it run at any clk_core period. As locked,
+release 1.1's bench failed 9 of the 12 runs at 833 ps (run 16), for these
+faults:
+
+* Start-up released the core reset after 20 clk_core cycles and went on to
+  the registers while ``hresetn`` was still low. The AHB master marks a
+  transfer that the AHB reset cuts off as done without a response, and the
+  bench took it as an answer, with register writes' ERROR unread as well:
+  at 909 ps the first read, and at 833 ps also the region and credit
+  writes after it, so registers read 0 and the workload sent no line.
+* The reset sweeps waited for the hclk edges to walk four phases of
+  clk_core, which a ratio of 3.0012 does not do.
+* In the both-resets sweep the core reset of 13 cycles outlasts the AHB
+  reset of 4 hclk cycles at 833 ps, and the wait for the last cycle of
+  ``hresetn`` low never ended; placed at the AHB reset's time, the core
+  reset's edges also met clk_core edges.
+* At 833 ps, three long background bursts held the reset point of
+  ``late_core_reset`` back until every late write was answered.
+
+The repaired bench waits for both resets to end, whichever ends last,
+before the first register access; never takes a cut-off transfer as an
+answer, and fails a register write or read that gets ERROR or no
+response; sets the phase of each sweep by lengthening one low phase of
+hclk by a delay computed from the two periods, at the point of the named
+window nearest its middle whose hclk edges keep clear of clk_core edges and
+of the bench's reset edges; places the both-resets sweep's core reset a
+quarter clk_core cycle after a clk_core edge, in the hclk cycle before
+``hresetn`` is sampled low; applies resets of at least the minimum length
+at any period; and sends ``late_core_reset`` background writes of at most
+five beats. The checks of the locked bench are all kept. Run 17 records
+the repair by task, the runs at 909, 833 and 1,250 ps, the failures that
+the repaired checks give on scratch copies of the RTL and of the bench,
+and the same repair on the benches of releases 1.0 and 1.1 at 909 ps.
+Its review is B1 to B6 of the Sundew-OMB design review (section "Release
+2.0.1 bench review").
