@@ -54,8 +54,8 @@ The record check passed for all three levels (17 items each against
 ``runs/signoff.csv``), with the grade's throughput and power rows among
 them. Release 1.0's lock check was not applicable in this run: the clone
 had no copy of the locked limits beside it when release 1.0's sign-off
-started, so sign-off compared nothing (``N/A lock there is no
-../shared/lock``). The copy was put in place before release 1.1's
+started, so sign-off reported that it had nothing to compare. The copy
+was put in place before release 1.1's
 sign-off, whose lock check and the grade's passed (3 of 3 items each).
 Release 1.0's lock check was then run alone on the same clone, ``signoff
 run signoff/sundew_omb.toml --only lock`` with its own output folder: PASS,
