@@ -87,9 +87,16 @@ grade-signoff-scripts: $(GRADE_READY)
 grade-handoff-check: $(GRADE_READY)
 	$(GRADE_SUBMAKE) handoff-check
 
+# Six slots, not eight: the two audits at SS (func and shift) are the
+# run's long pole, and in run 18 the other checks ended 22 minutes before
+# the audit of func at SS, which took 46 minutes beside them against 38.7
+# with the timing group alone (run 19). Two slots fewer leave fewer jobs
+# beside the audits, and the other checks still end before them.
+GRADE_SIGNOFF_JOBS := 6
+
 grade-signoff: $(GRADE_INPUTS) grade-handoff-views
 	@status=0; \
-	signoff run $(GRADE_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(GRADE_SUBMAKE) signoff-scripts || status=1; \
 	$(GRADE_SUBMAKE) handoff-check || status=1; \
 	$(MAKE) --no-print-directory grade-abstract-check || status=1; \

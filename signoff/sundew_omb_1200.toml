@@ -9,6 +9,17 @@
 include = ["signoff/sundew_omb_1200.limits.toml", "signoff/sundew_omb.bumps.toml", "signoff/sundew_omb.common.toml"]
 design  = "grade/design.json"
 
+# Every tool of this level's run has twice the default time-out, for the
+# timing audit's own cost. At 833 ps synthesis gave the grade wider
+# register fan-in than release 1.0: its timing graph holds 10.6 million
+# paths against 6.2 million, 2,162 pins hold 1,000 or more each (release
+# 1.0 has none), and each input port's search of the audit takes 1.8 to
+# 4.5 s against 0.9 to 1.5 s. The audit of func at SS took 38.7 minutes
+# with the timing group run alone (run 19), above half of the 60-minute
+# time-out, and 46 minutes inside the whole sign-off of run 18. Twice the
+# time-out keeps the audit within half of it.
+patience = 2
+
 [files]
 synth = "build/g1200/synth/sundew_omb.v"
 def   = "build/g1200/layout/final.def"
