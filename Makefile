@@ -362,6 +362,33 @@ cell-kinds: $(MACRO_VIEWS)
 	$(CELL_KINDS) $(CELL_KINDS_NETLISTS) --tsv $(CHECK_DIR)/cell_kinds.tsv | tee $(CHECK_DIR)/cell_kinds.txt
 
 # ------------------------------------------------------------
+# Times of the sign-off runs
+# ------------------------------------------------------------
+# Each check's end and each timing audit's start and end, for the three
+# levels of the last make signoff, with each audit's share of its
+# time-out (60 minutes times the configuration's patience). It fails
+# where an audit ran past half of its time-out, and is first seen to fail
+# on a copy of its bad case, whose audit log is dated 3,700 s after it
+# was made.
+.PHONY: signoff-times
+
+SIGNOFF_TIMES  = $(PYTHON) scripts/signoff_times.py
+TIMES_BAD     := $(CHECK_DIR)/signoff_times_slow
+patience_of    = $$(sed -n 's/^patience *= *\([0-9.]*\).*/\1/p' signoff/$(1).toml | grep . || echo 1)
+
+signoff-times:
+	@mkdir -p $(CHECK_DIR); rm -rf $(TIMES_BAD); cp -r tests/cases/signoff_times_slow $(TIMES_BAD)
+	@touch -d "@$$(( $$(date +%s) + 3700 ))" $(TIMES_BAD)/timing/func/SS/audit.log $(TIMES_BAD)/report.json
+	@status=0; $(SIGNOFF_TIMES) $(TIMES_BAD) > $(CHECK_DIR)/signoff_times_bad.txt || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q 'more than half of the 60-min time-out' $(CHECK_DIR)/signoff_times_bad.txt; then \
+	    cat $(CHECK_DIR)/signoff_times_bad.txt; echo "the sign-off times did not fail on their bad case (exit $$status)"; exit 1; fi
+	@echo "sign-off times fail their bad case: $$(grep -m1 '^FAIL' $(CHECK_DIR)/signoff_times_bad.txt)"
+	@status=0; $(SIGNOFF_TIMES) $(BUILD)/signoff/$(TOP):$(call patience_of,$(TOP)) \
+	  $(BUILD)/signoff/$(TOP)_eco1:$(call patience_of,$(TOP)_eco1) \
+	  $(BUILD)/signoff/$(TOP)_1200:$(call patience_of,$(TOP)_1200) > $(CHECK_DIR)/signoff_times.txt || status=$$?; \
+	  cat $(CHECK_DIR)/signoff_times.txt; exit $$status
+
+# ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
 # Each step runs in order; the first that fails ends the run.
