@@ -1312,3 +1312,27 @@ the repaired checks give on scratch copies of the RTL and of the bench,
 and the same repair on the benches of releases 1.0 and 1.1 at 909 ps.
 Its review is B1 to B6 of the Sundew-OMB design review (section "Release
 2.0.1 bench review").
+
+18.9 Sign-off time
+------------------
+
+Sign-off's timing audit searches the paths from and to every port, once
+before the SDC's exceptions and once after, and its tool has a time-out of
+60 minutes. At the grade each search from an input port takes about
+twice as long as at release 1.0, because the grade's timing graph holds
+10.6 million paths against 6.2 million: on the gates that select among the
+44 gather slots, each with about 3,070 register start points at both
+levels, the timer keeps 1,263 to 1,415 paths apart where release 1.0 keeps
+397 to 437. The grade's audit of func at SS took 38.7 minutes with only the
+timing group running, above half of the time-out by its own cost, and 44.8
+minutes inside the whole sign-off of run 18 (run 19).
+
+Release 2.0.2 therefore signs the grade off with ``patience = 2``, so that
+every tool of its run has 120 minutes, with the reason beside the key, and
+with six job slots rather than eight, so that fewer jobs run beside its two
+audits at SS, which are the run's long pole. Releases 1.0 and 1.1, whose
+audits take under 20 minutes alone, keep the default time-out and eight
+slots. ``make signoff-times`` gives each check's end and each audit's start,
+end and share of its time-out after ``make signoff``, and fails where an
+audit ran past half of it. The layout, RTL, bench, constraints and limits
+of release 2.0.1 are unchanged.
