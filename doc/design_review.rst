@@ -348,3 +348,87 @@ B6   Older reset tests applied resets shorter than   minor     They take ``core_
      after the mid-burst core reset did not wait
      for the registers.
 ===  ==============================================  ========  ======================================  ==============================
+
+Release 2.1 spare pool review
+=============================
+
+The plan of release 2.1 (Sundew-OMB specification, section 19) was
+reviewed before any layout run from the requirements and the
+specification alone, for faults in the spare pool, its placement, clock,
+scan, hold and power, and in a later metal-only change made with it. The
+table gives findings S1 to S14 with the same columns. Each fix is in
+section 19 as corrected. The runs and checks that cover them belong to
+release 2.1's layout, which has not been run yet, so every row is open
+until its run is recorded.
+
+===  ==============================================  ========  ======================================  ==============================
+ID   Failing case                                    Severity  Fix                                     Covered by
+===  ==============================================  ========  ======================================  ==============================
+S1   The pool was set beside release 1.1's change    serious   The pool is sized by recipes: seven     the trial ECO; a mapping of
+     (126 cells), but counted by kind that change              clusters within 30 um make 14 register  release 1.1's change onto the
+     needs about 20 clusters (19 OA332, 16 register            bits and about 50 gates; three-input    routed pool, by kind and wire
+     bits) and wires of about 50 um, three times               terms take AO221 or OA211; the ECO      length
+     the bound.                                                stage reports a shortfall by kind
+                                                               (section 19.2).
+S2   A register bit made of a spare flop alone has   serious   Each cluster holds two register kits:   the trial ECO's register kit,
+     no reset and no hold path, since the kit's                flop, AO22 hold multiplexer, inverter   timed and run through the
+     scan flop has neither; it would start unknown             and AND2 for the reset, which comes     reset tests on the changed
+     and fail the reset runs.                                  from the nearest core reset buffer      netlist
+                                                               (section 19.1).
+S3   The 20 ps of wire left out the spare stage's    serious   The budget counts wire, stage and       the layout run's slack by
+     own delay and the tapped driver's slower                  tapped driver, 45 to 55 ps; setup       unit; the trial ECO's stage
+     paths; one more stage and the wire do not fit             slack by unit is reported so that       put into an existing path
+     the worst path's +37.5 ps.                                paths that cannot take a stage are
+                                                               known (section 19.3).
+S4   Free-running flops on ungated leaves would be   serious   The two flops of a cluster sit behind   the layout run's spare flop
+     a gate's delay early against their gated                  their own clock gate with E and TE      arrivals beside their gated
+     neighbours, so a new path into a gated flop               tied high, at the gated flops' depth;   neighbours at SS and FF; hold
+     could miss hold; a clock gate with its enables            a BUFx2 for hold is in each cluster     at FF of the trial
+     tied high does run free.                                  (section 19.4).
+S5   Keeping clusters out of the pin strips could    serious   Clusters may stand in the channels and  the pool check on the routed
+     leave the macro channels' registers beyond 15             the density-limited strips; at most 16  grade in make signoff, with
+     um, and the loop that adds clusters had no                are added, then the script fails with   the clusters added and the
+     end; the bound was checked only after global              the cells beyond; the bound is          worst distance in the run
+     placement.                                                measured again on the routed DEF        record
+                                                               (sections 19.3, 19.6).
+S6   Release 1.1's ECO stage adds cells of any kind  serious   A metal-only stage of its own maps      the trial ECO with sign-off's
+     and removes gates that drive nothing, so it               gates to spares by kind and distance,   frozen check against the
+     would neither keep to the pool nor keep the               adds and moves nothing, and ties the    routed database
+     abandoned cells, and it would delete spare                abandoned cells (section 19.8).
+     flops.
+S7   A trial of one flop and three gates judged by   moderate  The trial uses a register kit and       the trial's run record
+     the frozen check alone would pass with the                three gates, one put into an existing
+     faults of S2 to S4 in place.                              path, and times the changed paths at
+                                                               SS and FF in both modes (section
+                                                               19.8).
+S8   Spare flops outside the chains would leave a    moderate  The spare flops are stitched with       the scan checks and the shift
+     used spare unscanned, against full scan.                  their clock gate's band; the chains     run of the routed grade
+                                                               grow by 8 or 9 flops each and stay
+                                                               within 10% (section 19.4).
+S9   All spare flops were on clk_core, so no fix on  moderate  The four clusters nearest the AHB       the crossings check of the
+     the fabric side, such as a synchronizer stage,            slave and register bridge hold two      routed grade; the pool check's
+     could be made.                                            hclk flops each (section 19.4).         counts by clock
+S10  Spare flops are not dont_touch, and a lost or   moderate  The pool's list, with masters and       that comparison in the layout
+     changed spare would be found only when a                  places, is compared with the database   run, failing on any difference
+     change reaches for it.                                    after placement, clock tree, hold
+                                                               repair and route (section 19.6).
+S11  Clusters fixed in the gather field take sites   moderate  Setup loss in the worst paths must      the run record's before-and-
+     from the loop's cells and hold buffers and                stay within 5 ps of release 2.0's or    after table against release
+     could undo its closure.                                   be explained, and hold at or above +10  2.0.1
+                                                               ps with the hold buffer count beside
+                                                               release 2.0's (section 19.5).
+S12  The own checks and CI were not said to see the  moderate  Section 19.6 lists how the layout,      CI; the own checks of make
+     pool, and CI's layout steps stop before it is             scan, clock-gating and threshold        signoff
+     made.                                                     checks count spares; CI runs the pool
+                                                               check's bad case and make signoff its
+                                                               routed check.
+S13  Some figures did not add up: utilization was    minor     The figures are given with their base:  the run record's counts and
+     counted on the wrong base, the share left out             1.95% of routed cells, 2.30% with       areas from the routed layout
+     the ties, and the halo differed from section              ties, 0.82 points of utilization as
+     13.2.                                                     section 12.2 counts it, the halo from
+                                                               the flow's settings (section 19.2).
+S14  The requirements ask that every cell serve the  minor     Section 19 gives the reason for the     a build of release 2.0.2 from
+     function, and putting the pool in the grade's             pool; grade/spares.tcl holds it, and    its commit, as the README says
+     settings would change how release 2.0 builds.             release 2.0.2 is built from its own
+                                                               commit (section 19.5).
+===  ==============================================  ========  ======================================  ==============================

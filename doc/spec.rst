@@ -1336,3 +1336,274 @@ slots. ``make signoff-times`` gives each check's end and each audit's start,
 end and share of its time-out after ``make signoff``, and fails where an
 audit ran past half of it. The layout, RTL, bench, constraints and limits
 of release 2.0.1 are unchanged.
+
+19 Release 2.1, spare cells in the grade's base
+===============================================
+
+Release 2.1 lays the 1.2 GHz grade (level ``sundew_omb_1200``) out again
+with a pool of spare cells, so that a functional change found after the
+masks are made can be made in metal alone. The spares are the one kind of
+cell in the block that serves no function at tape-out: they stand for the
+fixes that a respin of every layer would otherwise need. Everything else
+of release 2.0 stays: the RTL, the bench and its run list, the locked
+limits, release 1.0's die, pins, macro places, grid and bump map, and
+release 1.1's outline and pins, which the grade's frozen table holds.
+Releases 1.0 and 1.1 do not change, and release 2.0.2 is built from its
+own commit. This section is the plan, written before the layout and
+corrected by its review, rows S1 to S14 of the Sundew-OMB design review
+(section "Release 2.1 spare pool review").
+
+19.1 What a metal-only change of this block needs
+--------------------------------------------------
+
+A change after tape-out can only rewire cells that are already on the
+die: no cell is added, moved, resized or swapped, and a base cell that
+the change leaves without a load stays, with its inputs tied. The fixes
+that this block's logic would need are of five kinds:
+
+==========================  ====================================  ================================
+Fix                         Example in this block                 Spare cells
+==========================  ====================================  ================================
+an enable or select term    a region bit gating a lookup, a       AND2, OR2, AO21, OA211, AO221,
+                            valid qualified by a new condition    inverter
+a state or counter bit      a status bit, a counter's clear or    flop, XOR2, AND2 or AO21
+                            wrap term
+a multiplexer               a read-back field, a new source for   AO22 and an inverter for the
+                            a register                            select
+a register bit with clock   a control bit written from the AHB    flop, AO22 hold multiplexer,
+                            side                                  inverter, AND2 for the reset
+an inversion                a polarity fixed                      inverter
+==========================  ====================================  ================================
+
+A register bit needs its hold multiplexer and its reset as well as its
+flop, since the kit's scan flop has neither load enable nor reset and
+every clk_core register is cleared by the synchronous core reset
+(section 11.1): D is the reset ANDed with the AO22 of the write data and
+Q. A new bit takes its reset from the nearest buffer of the core reset's
+tree and its enable from the decode that it changes.
+
+19.2 The pool
+-------------
+
+The pool is a set of complete clusters spread over the block, since a
+metal-only change draws on the spares near the logic it changes. Each
+cluster holds 17 spare cells, two register kits and the gates of the
+other fixes, and 3 tie cells:
+
+============  =====  =========  ====  ============================================
+Cell          Drive  Threshold  Each  For
+============  =====  =========  ====  ============================================
+SDFHx1        x1     RVT        2     register or state bits, the grade's own
+                                      flop and threshold
+ICGx1         x1     RVT        1     clock gate of the two flops, enable tied
+                                      high, as the grade's 204 gates
+AO22x2        x2     LVT        2     hold multiplexer of each flop, or a
+                                      multiplexer of the logic
+AND2x2        x2     LVT        2     reset of each flop, or an enable term
+INVx2         x2     LVT        3     multiplexer selects, inversions
+AO21x2        x2     LVT        1     enable or select term
+OA211x2       x2     LVT        1     three-term AND of an OR, enable terms
+AO221x2       x2     LVT        1     three-term OR of ANDs, select terms
+OR2x2         x2     LVT        1     select term
+XOR2x2        x2     LVT        1     counter bit, polarity by select
+BUFx4         x4     LVT        1     a long new net, or a fan-out split
+BUFx2         x2     RVT        1     hold delay, as the grade's hold repair
+TIELOx1       x1     LVT        2     ties the inputs that rest at 0
+TIEHIx1       x1     LVT        1     ties the clock gate's enables and the
+                                      AND2 inputs
+============  =====  =========  ====  ============================================
+
+The gates are x2 and LVT, since a change must meet 833 ps over a longer
+wire than synthesis would give it (section 19.3), and LVT adds nothing to
+the SLVT share (6.8% of the routed cells in release 2.0, limit 35%). A
+cluster makes two register bits with reset and load enable, or one such
+bit and a counter bit, together with a few terms of the other kinds; a
+three-input OR or AND takes one cell (AO221 or OA211 with inputs tied).
+
+With 64 clusters (section 19.3) and the eight hclk flops of section
+19.4 the pool is 1,096 spare cells, 136 of them flops and 64 clock gates,
+and 192 tie cells. The spares are 1.95% of release 2.0's 56,102 routed
+cells (taps and fill apart), and 2.30% with the ties. The figure follows from the distance bound and the cluster's
+contents, not from a share: one cluster is the least set that makes two
+register bits and one term of each other kind, and the bound needs about
+64 clusters. Within 30 um of any point in open core lie about seven
+clusters: 14 register bits and some 50 gates, which is the change this
+pool is designed for. A change of release 1.1's size (16 register bits
+and 110 gates, 19 of them OA332) is beyond it: it needs about 20
+clusters and wires of up to about 50 um, and the ECO stage would report
+the shortfall by kind (section 19.7).
+
+A cluster takes 2.435 um2 of spares and 0.131 um2 of ties, and the
+eight hclk flops 2.9 um2, so the pool takes 167.1 um2: 1.7% of release
+2.0's 9,554.5 um2 of standard cells after routing, and 0.82 points of
+utilization, cell and macro area over core area as section 12.2 counts
+it, which moves release 2.0's 53.89% to about 54.7%, inside 53% to 55%.
+
+19.3 Clusters and the distance bound
+------------------------------------
+
+Every standard cell of the routed grade lies within 15 um (Manhattan,
+between cell centres) of each kind of spare of a complete cluster. A
+change then needs at most 30 um of new wire per spare, 15 um in and 15
+um out, about 5.2 fF at the signal wire's 0.173 fF per um. At SS with LVT
+cells an x2 gate's delay grows by about 2.6 ps per fF and an x1 gate's
+by about 5.1 ps per fF, so the spare's output wire costs it about 7 ps
+and the wire into it costs an x1 driver about 13 ps, 20 ps in all, 2.4%
+of 833 ps. The spare stage itself adds its own delay, 25 to 35 ps for an
+x2 LVT gate at SS, and the extra load on the tapped net slows every path
+through its driver by the same 13 ps. A fix that puts one stage into a
+path therefore costs about 45 to 55 ps, which the grade's worst path
+(+37.5 ps, ``mesh_bready`` into the response unit, review row G7) does
+not have. The layout run reports setup slack by
+unit, so that the paths that cannot take a stage at 833 ps are known
+before a change is planned; a new term taps the nearest point of the
+source net's wire, not its driver. A farther bound costs more than most
+paths hold; a nearer one needs more clusters than the pool's share.
+
+The clusters are placed by a script from the database after global
+placement, not by hand:
+
+- it queries the core area, the macros with their halos (2.5 um in the
+  flow's settings, where section 13.2 gives the plan's 2 um), the
+  pin-access side of each macro to 1 um beyond its halo, and the first row next to the west and east core
+  edges where the port buffers stand; clusters keep out of these, and
+  may stand in the macro channels and in the strips whose placement
+  density is only limited;
+- it cuts the placed standard cells, by recursive bisection at the
+  median of their area along the longer side, into 64 groups of equal
+  cell area, so that the clusters follow the logic: more in the gather
+  and ordering field, the ingress and packetizer ends and the register
+  bridge, where the cells are, and fewer where the field thins out;
+- it puts each cluster's cells in a block of rows near its group's centre,
+  moved to the nearest free space outside the keep-outs;
+- it then measures the distance from every standard cell to the nearest
+  spare of each kind and adds a cluster beside the farthest cell still
+  beyond 15 um, up to 16 added clusters; it fails, listing the cells
+  still beyond, if that does not cover them.
+
+The bound is measured again on the routed DEF, over every standard cell
+of the final layout, clock and hold buffers included, by the project's
+layout check (section 19.6).
+
+19.4 Connections, clock and scan
+--------------------------------
+
+- Every spare input that is not on a clock or scan net is tied by a tie
+  cell of its own cluster: the flops' D and the inputs of the gates to
+  one of its two TIELO cells (at most 16 pins each), the clock gate's E
+  and TE and the AND2 inputs to its TIEHI. Outputs other than the clock
+  gate's are left open. A change cuts a tie's wire and wires the input to
+  its net.
+- The spare gates, the clock gates and the ties are set dont_touch, so
+  that repair and resizing neither size nor remove them. The spare flops
+  are not, since the tree builder then stops on them (the sign-off help's
+  timing-closure notes). Their D is a tie and Q drives only the scan
+  chain, so no repair reaches them; a list of the pool, with masters and
+  places, is compared after every stage (section 19.6).
+- The two flops of a cluster are clocked by its own clock gate, whose
+  clock pin is on clk_core from the start, so the tree builder makes the
+  gate a sink of the leaf nearest it. With its enables tied high it runs
+  free, and its flops sit at the depth of the grade's gated flops, which
+  are 89.2% of the clk_core flops: a path between a spare flop and a
+  gated neighbour sees the skew that the tree gives gated branches, not
+  the gap of a whole gate. A change needs no new clock branch, and may
+  rewire the gate's enable. The layout run reports each spare flop's
+  arrival beside its nearest gated flops at SS and FF. The spare flops
+  are also registers in sign-off's mean clock arrival, from which the
+  port registers are judged.
+- The four clusters nearest the AHB slave and the register bridge hold
+  two hclk flops each besides their clk_core pair, with no clock gate, as
+  the hclk flops are ungated, so that a change on the fabric side, one
+  more synchronizer stage included, can be made.
+- The spare flops are in the scan chains, so that the block stays full
+  scan and a changed register is scanned: the stitch takes them with the
+  other flops of their clock gate's band, SI from the chain and SE from
+  scan_en, and the base flow repairs their links' hold. The chains grow
+  by 136 flops, 8 or 9 each, and stay within 10% of each other (855 to
+  856 flops in release 2.0). In the clock-gating figures the 128 clk_core
+  spare flops are gated flops behind 64 more gates, and the eight hclk
+  spares are ungated, as the other hclk flops.
+- Sign-off needs no entry for the spares (the sign-off help's timing-
+  closure notes). Their outputs drive nothing but the chain and their
+  data inputs are constant, so structure, equivalence and timing see no
+  functional path through them. Gate-level runs start the spare flops
+  unknown; they feed nothing, so no output is unknown by them.
+
+19.5 Place in the flow and cost
+-------------------------------
+
+The pool is made in the placement stage of the grade only, after the
+second global placement, as the sign-off help's notes advise: cells are
+created and placed at their clusters, tied, marked dont_touch, legalized
+and then fixed in place, so that the later legalizations of repair, clock
+tree and hold repair keep each cluster whole. The scan stitch, which runs
+after placement, then takes the spare flops. A file of its own,
+``grade/spares.tcl``, read by the grade's build after
+``grade/settings.tcl``, holds the pool and the global-route fix, so that
+release 1.0's and 1.1's layouts do not change. The costs, which the
+layout run measures and explains against release 2.0:
+
+- clock tree: 64 more clock gates on clk_core and 8 more hclk sinks,
+  spread over the core; insertion must stay at most 350 ps (312.0 to
+  340.6 ps in release 2.0);
+- setup: clusters fixed in the gather field take sites near the loop's
+  cells; the loss in the gather loop's and the response unit's worst
+  paths must stay within 5 ps of release 2.0's, or be explained by its
+  cause;
+- hold: none by the spares' data, which is constant; the scan links of
+  the spare flops and the sites that the clusters take from hold buffers
+  cost hold repair, so hold at FF must stay at or above the grade's +10
+  ps goal (+13.4 ps in release 2.0), with the hold buffer count against
+  release 2.0's 2,219;
+- power: leakage of 1,288 cells, 64 free-running clock gates and the
+  clock pins of 136 flops, estimated at about 0.1 mW of 32.97 mW;
+- IR: in proportion to that power, about 0.01 points.
+
+19.6 Checks of the pool
+-----------------------
+
+The project's layout check gains the pool on the routed DEF: the count of
+each kind per cluster and in all, every spare input on its cluster's tie
+or on its clock or scan net, no spare output loaded but the scan chain
+and the clock gate's, and the distance from every standard cell to the
+nearest spare of each kind within 15 um. It is first seen to fail on a
+bad case, a DEF with one cluster taken out. The list of the pool is
+compared with the database after placement, clock tree, hold repair and
+route. The scan checks count the spare flops in their chains, the
+clock-gating report counts their gates, and the SLVT share counts them as
+cells. CI runs the pool check's bad case; ``make signoff`` runs the check
+on the routed grade.
+
+19.7 The global-route overflow over data macro 6
+------------------------------------------------
+
+Release 2.0's global route ends with one gcell edge one track over, at
+110.0 um, 42.8 um over data macro 6, where the macro blocks M2 and M4 and
+the end of a macro-grid M6 strap takes all but one M6 track (run 15,
+section 3.5), and ``GRADE_OVERFLOW_LIMIT`` allows that one. Release 2.1
+reads that gcell's capacity and demand per layer at global route, finds
+which nets and which strap end take it, fixes it there in
+``grade/spares.tcl``, and sets the limit back to 0, as release 1.0's.
+
+19.8 Trying the pool, and the ECO stage
+---------------------------------------
+
+A metal-only change is made by a stage of its own, not by release 1.1's
+ECO stage, which adds cells of any kind, repairs with new cells and
+removes gates that drive nothing. The metal-only stage maps each gate of
+the change to a spare of its kind, nearest first, reports a shortfall by
+kind and the longest new wire, keeps every cell in place with the
+abandoned ones tied, takes up only the touched nets' wires and routes
+them again.
+
+Before the release the pool is tried once on a copy of the routed
+database with one scratch functional change that uses a register kit
+(flop, hold multiplexer, reset and select inverter) and at least three
+spare gates from the nearest clusters, one of them put into an existing
+path. ``signoff run --only frozen`` with a scratch configuration whose
+frozen table keeps ``base_layers`` against the routed database judges
+that no cell and no base layer moved, the changed paths are timed at SS
+and FF in both modes, and the run record gives the outcome and what it
+taught the pool. The change is not released; its stage script stays in
+the flow as the start of the next release's ECO stage, with no
+functional change in the repository.
