@@ -375,18 +375,18 @@ S2   A register bit made of a spare flop alone has   serious   Each cluster hold
      scan flop has neither; it would start unknown             and AND2 for the reset, which comes     reset tests on the changed
      and fail the reset runs.                                  from the nearest core reset buffer      netlist
                                                                (section 19.1).
-S3   The 20 ps of wire left out the spare stage's    serious   The budget counts wire, stage and       the layout run's slack by
-     own delay and the tapped driver's slower                  tapped driver, 45 to 55 ps; setup       unit; the trial ECO's stage
-     paths; one more stage and the wire do not fit             slack by unit is reported so that       put into an existing path
-     the worst path's +37.5 ps.                                paths that cannot take a stage are
-                                                               known (section 19.3).
+S3   The 20 ps of wire left out the spare stage's    serious   The bound is 20 um; the budget counts   the layout run's slack by
+     own delay and the tapped driver's slower                  wire, stage and tapped driver, 50 to    unit; the trial ECO's stage
+     paths; one more stage and the wire do not fit             60 ps; setup slack by unit is reported  put into an existing path
+     the worst path's +37.5 ps.                                so that paths that cannot take a stage
+                                                               are known (section 19.3).
 S4   Free-running flops on ungated leaves would be   serious   The two flops of a cluster sit behind   the layout run's spare flop
      a gate's delay early against their gated                  their own clock gate with E and TE      arrivals beside their gated
      neighbours, so a new path into a gated flop               tied high, at the gated flops' depth;   neighbours at SS and FF; hold
      could miss hold; a clock gate with its enables            a BUFx2 for hold is in each cluster     at FF of the trial
      tied high does run free.                                  (section 19.4).
 S5   Keeping clusters out of the pin strips could    serious   Clusters may stand in the channels and  the pool check on the routed
-     leave the macro channels' registers beyond 15             the density-limited strips; at most 16  grade in make signoff, with
+     leave the macro channels' registers beyond 15             the density-limited strips; at most 24  grade in make signoff, with
      um, and the loop that adds clusters had no                are added, then the script fails with   the clusters added and the
      end; the bound was checked only after global              the cells beyond; the bound is          worst distance in the run
      placement.                                                measured again on the routed DEF        record

@@ -1420,18 +1420,20 @@ cluster makes two register bits with reset and load enable, or one such
 bit and a counter bit, together with a few terms of the other kinds; a
 three-input OR or AND takes one cell (AO221 or OA211 with inputs tied).
 
-With 64 clusters (section 19.3) and the eight hclk flops of section
-19.4 the pool is 1,096 spare cells, 136 of them flops and 64 clock gates,
-and 192 tie cells. The spares are 1.95% of release 2.0's 56,102 routed
-cells (taps and fill apart), and 2.30% with the ties. The figure follows from the distance bound and the cluster's
-contents, not from a share: one cluster is the least set that makes two
-register bits and one term of each other kind, and the bound needs about
-64 clusters. Within 30 um of any point in open core lie about seven
-clusters: 14 register bits and some 50 gates, which is the change this
-pool is designed for. A change of release 1.1's size (16 register bits
-and 110 gates, 19 of them OA332) is beyond it: it needs about 20
-clusters and wires of up to about 50 um, and the ECO stage would report
-the shortfall by kind (section 19.7).
+With 64 clusters (section 19.3) and the eight hclk flops of section 19.4
+the pool is 1,096 spare cells, 136 of them flops and 64 clock gates, and
+192 tie cells. The spares are 1.95% of release 2.0's 56,102 routed cells
+(taps and fill apart), and 2.30% with the ties. The figure follows from
+the distance bound and the cluster's contents, not from a share: one
+cluster is the least set that makes two register bits and one term of each
+other kind, and the bound of section 19.3 needs about 64 clusters. The
+layout run gives the final count, and the figures of this section scale
+with it. Within 30 um of any point in open core lie about seven clusters,
+14 register bits and some 50 gates, which is the size of change that this
+pool is designed for. A change of release 1.1's size (16 register bits and
+110 gates, 19 of them OA332) is beyond it: it would need about 20 clusters
+and wires of up to about 50 um, and the ECO stage reports such a shortfall
+by kind (section 19.8).
 
 A cluster takes 2.435 um2 of spares and 0.131 um2 of ties, and the
 eight hclk flops 2.9 um2, so the pool takes 167.1 um2: 1.7% of release
@@ -1442,48 +1444,52 @@ it, which moves release 2.0's 53.89% to about 54.7%, inside 53% to 55%.
 19.3 Clusters and the distance bound
 ------------------------------------
 
-Every standard cell of the routed grade lies within 15 um (Manhattan,
+Every standard cell of the routed grade lies within 20 um (Manhattan,
 between cell centres) of each kind of spare of a complete cluster. A
-change then needs at most 30 um of new wire per spare, 15 um in and 15
-um out, about 5.2 fF at the signal wire's 0.173 fF per um. At SS with LVT
-cells an x2 gate's delay grows by about 2.6 ps per fF and an x1 gate's
-by about 5.1 ps per fF, so the spare's output wire costs it about 7 ps
-and the wire into it costs an x1 driver about 13 ps, 20 ps in all, 2.4%
-of 833 ps. The spare stage itself adds its own delay, 25 to 35 ps for an
-x2 LVT gate at SS, and the extra load on the tapped net slows every path
-through its driver by the same 13 ps. A fix that puts one stage into a
-path therefore costs about 45 to 55 ps, which the grade's worst path
-(+37.5 ps, ``mesh_bready`` into the response unit, review row G7) does
-not have. The layout run reports setup slack by
-unit, so that the paths that cannot take a stage at 833 ps are known
-before a change is planned; a new term taps the nearest point of the
-source net's wire, not its driver. A farther bound costs more than most
-paths hold; a nearer one needs more clusters than the pool's share.
+change then needs at most 40 um of new wire per spare, 20 um in and 20 um
+out, about 6.9 fF at the signal wire's 0.173 fF per um. At SS with LVT
+cells an x2 gate's delay grows by about 2.6 ps per fF and an x1 gate's by
+about 5.1 ps per fF, so the spare's output wire costs it about 9 ps and
+the wire into it costs an x1 driver about 18 ps, 27 ps in all, 3.2% of 833
+ps. A bound of 15 um would cost 20 ps, but each cluster would then cover
+450 um2 in place of 800 um2, so the pool would need nearly twice as many
+clusters, over 3% of the cells.
+
+The spare stage itself adds its own delay, 25 to 35 ps for an x2 LVT gate
+at SS, and the extra load on the tapped net slows every path through its
+driver by the same 18 ps. A fix that puts one stage into a path therefore
+costs about 50 to 60 ps, which the grade's worst path (+37.5 ps,
+``mesh_bready`` into the response unit, review row G7) does not have. The
+layout run reports setup slack by unit, so that the paths that cannot take
+a stage at 833 ps are known before a change is planned. A new term taps
+the nearest point of the source net's wire, not its driver.
 
 The clusters are placed by a script from the database after global
 placement, not by hand:
 
 - it queries the core area, the macros with their halos (2.5 um in the
-  flow's settings, where section 13.2 gives the plan's 2 um), the
-  pin-access side of each macro to 1 um beyond its halo, and the first row next to the west and east core
-  edges where the port buffers stand; clusters keep out of these, and
-  may stand in the macro channels and in the strips whose placement
-  density is only limited;
-- it cuts the placed standard cells, by recursive bisection at the
-  median of their area along the longer side, into 64 groups of equal
-  cell area, so that the clusters follow the logic: more in the gather
-  and ordering field, the ingress and packetizer ends and the register
-  bridge, where the cells are, and fewer where the field thins out;
+  flow's settings, where section 13.2 gives the plan's 2 um), the pin-
+  access side of each macro to 1 um beyond its halo, and the first row
+  next to the west and east core edges where the port buffers stand;
+  clusters keep out of these, and may stand in the macro channels and in
+  the strips whose placement density is only limited;
+- it cuts the placed standard cells, by recursive bisection at the median
+  of their area along the longer side, into 48 groups of equal cell area,
+  so that the clusters follow the logic: more in the gather and ordering
+  field, the ingress and packetizer ends and the register bridge, where
+  the cells are, and fewer where the field thins out;
 - it puts each cluster's cells in a block of rows near its group's centre,
   moved to the nearest free space outside the keep-outs;
 - it then measures the distance from every standard cell to the nearest
   spare of each kind and adds a cluster beside the farthest cell still
-  beyond 15 um, up to 16 added clusters; it fails, listing the cells
-  still beyond, if that does not cover them.
+  beyond 20 um, at the centre of the uncovered cells around it, up to 24
+  added clusters; it fails, listing the cells still beyond, if that does
+  not cover them. The figures of section 19.2 are for 48 groups and 16
+  added clusters.
 
-The bound is measured again on the routed DEF, over every standard cell
-of the final layout, clock and hold buffers included, by the project's
-layout check (section 19.6).
+The bound is measured again on the routed DEF, over every standard cell of
+the final layout, clock and hold buffers included, by the project's layout
+check (section 19.6).
 
 19.4 Connections, clock and scan
 --------------------------------
@@ -1566,7 +1572,7 @@ The project's layout check gains the pool on the routed DEF: the count of
 each kind per cluster and in all, every spare input on its cluster's tie
 or on its clock or scan net, no spare output loaded but the scan chain
 and the clock gate's, and the distance from every standard cell to the
-nearest spare of each kind within 15 um. It is first seen to fail on a
+nearest spare of each kind within 20 um. It is first seen to fail on a
 bad case, a DEF with one cluster taken out. The list of the pool is
 compared with the database after placement, clock tree, hold repair and
 route. The scan checks count the spare flops in their chains, the
