@@ -391,21 +391,16 @@ signoff-times:
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
-# Each step runs in order; the first that fails ends the run.
-CI_STEPS       := signoff-ci eco-signoff-ci grade-signoff-ci xcheck synth place equiv early floorplan-check
+# The views and patched sources that more than one step reads are built
+# first; then four lanes run side by side: the sign-off checks of each
+# release's bench (three lanes, -j 4 each), and the layout steps in their
+# order (scripts/ci_steps.sh). Within a lane the first step that fails
+# ends it, and each step's output is printed whole once all have ended.
+CI_PREPARE     := $(MACRO_VIEWS) $(ECO_SRC)/.applied $(GRADE_SRC)/.applied
+CI_LANES       := "signoff-ci" "eco-signoff-ci" "grade-signoff-ci" "xcheck synth place equiv early floorplan-check"
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "CI step $$step: passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    failed=$$((failed + 1)); echo "CI step $$step: FAILED in $$(( $$(date +%s) - start )) s"; break; \
-	  fi; \
-	done; \
-	echo "CI steps: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" bash scripts/ci_steps.sh $(BUILD)/ci_steps "$(CI_PREPARE)" $(CI_LANES)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/layout $(BUILD)/signoff $(VIEWS_DIR)
