@@ -500,3 +500,44 @@ layout change; hold is +13.4 ps on one RC set; ``late_core_reset`` runs
 with background writes of at most five beats (review row B3). Section 7's
 open items on the locked bench, the stand-in power and the stand-in IR are
 closed by this release.
+
+9 Release 2.0.2
+===============
+
+Release 2.0.2 signs off release 2.0's layout again, byte for byte run
+18's, with the grade's sign-off given room for its timing audit
+(Sundew-OMB specification, section 18.9). A clean checkout of release
+2.0.1 had failed the grade's timing checks on one machine, because the
+audit of func at SS ran past its 60-minute time-out; the audit's own
+cost at the grade is about twice release 1.0's (run 19). Nothing changes
+for the chip: the RTL, the bench, the constraints, the layout and the
+hand-off views are release 2.0.1's. The table identifies the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Level name in sign-off
+     - ``sundew_omb_1200``
+   * - Release
+     - 2.0.2; the hand-off views keep release 2.0's name
+   * - Commit and run
+     - f182dcd, run 20, ``make signoff`` from a clean checkout of that
+       commit, which built and signed off all three releases; the audit's
+       cost is measured in run 19
+   * - Sign-off result
+     - SIGNOFF PASS at all three levels: 29 checks passed for release
+       1.0 and 30 for releases 1.1 and 2.0.2, the rest not applicable
+   * - What changed
+     - ``patience = 2`` in the grade's sign-off configuration, so its
+       tools have 120 minutes, and six job slots for the grade's run in
+       place of eight; ``make signoff-times`` reports each audit's share
+       of its time-out
+   * - Audits of func at SS
+     - 17.4 minutes (1.0) and 17.3 (1.1) of 60, 38.4 (grade) of 120,
+       each within a third of its time-out
+
+The grade's bench patches and ``grade/design.json`` are those of release
+2.0.1. The open items of release 2.0.1 stand.

@@ -260,3 +260,25 @@ eco-pictures`` from the ECO's final DEF and IR maps of the build that
 ``sundew_omb_1200_VSS_ir.png`` are those of release 2.0, drawn by ``make
 grade-pictures`` from the grade's final DEF (byte for byte run 16's) and,
 for the maps, from sign-off's workload power of run 18.
+   * - 19
+     - 84fbba4
+     - the timing group alone on run 18's three final layouts, with the
+       grade's audit profiled: its port searches take twice release
+       1.0's by the size of its timing graph
+     - +34.6 (1.0), +28.7 (1.1), +37.5 (2.0)
+     - 0
+     - +5.9 (1.0), +12.0 (1.1), +13.4 (2.0), both modes (FF)
+     - not run
+     - not run
+     - not judged
+   * - 20
+     - f182dcd
+     - releases 1.0, 1.1 and 2.0.2, make signoff from a clean checkout;
+       the grade at patience 2 and six slots, every audit within a third
+       of its time-out, SIGNOFF PASS at all three levels
+     - +34.6 (1.0), +28.7 (1.1), +37.5 (2.0)
+     - 0
+     - +5.9 (1.0), +12.0 (1.1), +13.4 (2.0), both modes (FF)
+     - 0
+     - 0
+     - 9,563 (1.0), 9,829 (1.1), 9,554 (2.0)
