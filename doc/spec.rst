@@ -792,7 +792,8 @@ picoseconds of setup slack to give.
 The tree spreads its registers over about 40 ps, most of them behind clock
 gates whose branches are one level deeper than the rest, so the window of
 50 ps is shared between the earliest port register and the latest register.
-The root buffers are chosen to leave the same room at both ends, with the
+The root buffers, LVT or RVT like every clock buffer, are chosen to leave
+the same room at both ends, with the
 floor set 5 ps above 300 ps on the placement estimate because the port
 registers came out up to 5 ps earlier once routed. Each register file's
 clock is taken from the tree through a buffer at the tap, so that the tap

@@ -103,7 +103,7 @@ set clock_slew_limit_ps  50
 # placement estimate. Routed, the port registers came out up to 5 ps
 # earlier than this estimate, so the floor is 5 ps over the 300 ps limit.
 set core_window_ps       {305 350}
-set root_delay_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set root_delay_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set root_step_ps         20
 set hclk_delay_buffer    BUFx4_ASAP7_75t_L
 set hclk_lag_ps          30
