@@ -166,9 +166,11 @@ signoff-scripts:
 # Outline, utilization, macros, pins, layers and chains of the routed DEF
 layout-check: $(FINAL_DEF) $(LAYOUT_DIR)/2_scan_insert.def
 	@mkdir -p $(CHECK_DIR)
-	@if $(FLOORPLAN_CHECK) --floorplan tests/cases/check_floorplan_bad.def \
-	  --placed tests/cases/check_floorplan_bad.def > $(CHECK_DIR)/layout_bad.txt; then \
+	@if $(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_BAD_DEF) \
+	  --placed $(FLOORPLAN_BAD_DEF) > $(CHECK_DIR)/layout_bad.txt; then \
 	  echo "the layout check passed its bad case"; exit 1; fi
+	$(FLOORPLAN_SETTINGS_CASES) --out $(CHECK_DIR)/layout_settings_cases -- \
+	  $(FLOORPLAN_CHECK_TOOL) --floorplan $(FLOORPLAN_BAD_DEF) --placed $(FLOORPLAN_BAD_DEF)
 	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/2_scan_insert.def --placed $(FINAL_DEF) | tee $(CHECK_DIR)/layout.txt
 
 # Scan chains of the routed netlist

@@ -166,15 +166,23 @@ trial-route: $(LAYOUT_REPORTS)/trial_route.log
 
 picture: $(LAYOUT_PICTURE)
 
-# The check must also be seen to fail on its bad case
-FLOORPLAN_CHECK  = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+# The targets are the specification's; the settings are held to them too.
+# The check must also be seen to fail on its bad layout and on each case
+# of settings that moves a target.
+FLOORPLAN_CHECK_TOOL = $(PYTHON) scripts/check_floorplan.py \
                    --limits signoff/$(TOP).limits.toml --lef-dir $(PLATFORM_DIR)/lef
+FLOORPLAN_CHECK  = $(FLOORPLAN_CHECK_TOOL) --settings flow/settings.tcl
+FLOORPLAN_BAD_DEF := tests/cases/check_floorplan_bad.def
+FLOORPLAN_SETTINGS_CASES = $(PYTHON) scripts/check_floorplan_cases.py \
+                   --cases tests/cases/check_floorplan_settings.tsv --settings flow/settings.tcl
 
 floorplan-check: $(PLACED_DEF) $(LAYOUT_DIR)/2_scan_insert.def
-	@if $(FLOORPLAN_CHECK) --floorplan tests/cases/check_floorplan_bad.def \
-	  --placed tests/cases/check_floorplan_bad.def > $(LAYOUT_REPORTS)/floorplan_check_bad.txt; then \
+	@if $(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_BAD_DEF) \
+	  --placed $(FLOORPLAN_BAD_DEF) > $(LAYOUT_REPORTS)/floorplan_check_bad.txt; then \
 	  echo "the floorplan check passed its bad case"; exit 1; fi
 	@echo "floorplan check fails its bad case: $$(tail -1 $(LAYOUT_REPORTS)/floorplan_check_bad.txt)"
+	$(FLOORPLAN_SETTINGS_CASES) --out $(LAYOUT_REPORTS)/floorplan_settings_cases -- \
+	  $(FLOORPLAN_CHECK_TOOL) --floorplan $(FLOORPLAN_BAD_DEF) --placed $(FLOORPLAN_BAD_DEF)
 	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/2_scan_insert.def --placed $(PLACED_DEF)
 
 # --------------------------------------------------------------

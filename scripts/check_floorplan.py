@@ -12,6 +12,37 @@ import tomllib
 
 
 # --------------------------------------------------------------
+# The specification's targets
+# --------------------------------------------------------------
+# The placed design and the flow's settings are both held to these, so
+# that a change of the settings cannot move a target with it.
+# Section 12.2: a 3:2 outline at 54% utilization, kept while the
+# utilization stays within 53% to 55%.
+OUTLINE_RATIO = 1.5
+OUTLINE_RATIO_TOLERANCE = 0.005
+UTILIZATION = 0.54
+UTILIZATION_BAND = 0.01
+# Section 13.3: mesh ports on the west edge, link ports on the east edge,
+# AHB, clocks, resets and scan on the north edge.
+SIDES = {
+    "west": ["mesh_*"],
+    "east": ["rc_*"],
+    "north": ["ahb_*", "clk_core", "hclk", "rst_core_n", "hresetn", "scan_en", "test_mode",
+              "scan_in[[]*", "scan_out[[]*"],
+}
+SCAN_PORTS = {"scan_in_port": "scan_in", "scan_out_port": "scan_out", "scan_enable_port": "scan_en"}
+# Section 15.1: 16 chains, the longest within 10% of the shortest.
+CHAINS = 16
+CHAIN_BALANCE = 0.10
+# Section 13.2: a 2 um halo around each macro.
+MACRO_HALO_UM = 2.0
+# Section 14: flops and clock buffers are LVT or RVT.
+CLOCK_BUFFER_SETTINGS = ("cts_buffers", "cts_root_buffer", "root_delay_buffers",
+                         "hclk_delay_buffer", "macro_clock_buffer")
+CLOCK_BUFFER_FLAVORS = ("L", "R")
+
+
+# --------------------------------------------------------------
 # Readers
 # --------------------------------------------------------------
 class Unreadable(Exception):
@@ -176,15 +207,67 @@ def is_cell(master):
     return master["class"].startswith("CORE") and not re.search(r"WELLTAP|ENDCAP|SPACER|ANTENNA", master["class"])
 
 
-def check_outline(report, design, settings):
+def check_settings(report, settings):
+    """The flow's settings against the specification's targets."""
+    def number(name):
+        try:
+            return float(settings[name])
+        except ValueError:
+            raise Unreadable(f"setting {name} is '{settings[name]}', not a number")
+
+    ratio = number("aspect_ratio")
+    report.check("settings outline", abs(ratio / OUTLINE_RATIO - 1.0) <= OUTLINE_RATIO_TOLERANCE,
+                 f"aspect_ratio {settings['aspect_ratio']} against the specification's {OUTLINE_RATIO}")
+    share = number("target_utilization")
+    report.check("settings utilization", abs(share - UTILIZATION) < 1e-9,
+                 f"target_utilization {settings['target_utilization']} against the specification's {UTILIZATION}")
+
+    faults = []
+    ports = {name: settings[name] for name in SCAN_PORTS}
+    for name, want in SCAN_PORTS.items():
+        if ports[name] != want:
+            faults.append(f"{name} is '{ports[name]}', not {want}")
+    given = {"west": settings["west_ports"].split(), "east": settings["east_ports"].split(),
+             "north": settings["north_ports"].split() + [ports["scan_in_port"] + "[[]*", ports["scan_out_port"] + "[[]*"]}
+    for side, patterns in SIDES.items():
+        if sorted(given[side]) != sorted(patterns):
+            faults.append(f"{side}_ports give {' '.join(sorted(given[side])) or 'nothing'}, "
+                          f"the specification {' '.join(sorted(patterns))}")
+    report.check("settings pin sides", not faults,
+                 "; ".join(faults) if faults else "west, east and north ports as the specification's")
+
+    count = number("scan_chain_count")
+    balance = number("scan_balance")
+    faults = []
+    if count != CHAINS:
+        faults.append(f"scan_chain_count {settings['scan_chain_count']}, not {CHAINS}")
+    if balance > CHAIN_BALANCE + 1e-9 or balance < 0:
+        faults.append(f"scan_balance {settings['scan_balance']}, above {CHAIN_BALANCE}")
+    report.check("settings chains", not faults,
+                 "; ".join(faults) if faults else f"{CHAINS} chains within {CHAIN_BALANCE:.0%}")
+
+    halo = number("macro_halo_um")
+    report.check("settings keep-outs", halo >= MACRO_HALO_UM,
+                 f"macro_halo_um {settings['macro_halo_um']} against at least {MACRO_HALO_UM} um")
+
+    faults = []
+    for name in CLOCK_BUFFER_SETTINGS:
+        for cell in settings[name].split():
+            flavor = cell.rsplit("_", 1)[-1]
+            if not cell.startswith("BUF") or flavor not in CLOCK_BUFFER_FLAVORS:
+                faults.append(f"{name} offers {cell}")
+    report.check("settings clock buffers", not faults,
+                 "; ".join(faults) if faults else "LVT or RVT buffers only, in " + ", ".join(CLOCK_BUFFER_SETTINGS))
+
+
+def check_outline(report, design):
     x0, y0, x1, y1 = design["die"]
     ratio = (x1 - x0) / (y1 - y0)
-    want = float(settings["aspect_ratio"])
-    report.check("outline", abs(ratio / want - 1.0) <= 0.005,
-                 f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, ratio {ratio:.4f} against {want}")
+    report.check("outline", abs(ratio / OUTLINE_RATIO - 1.0) <= OUTLINE_RATIO_TOLERANCE,
+                 f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, ratio {ratio:.4f} against {OUTLINE_RATIO}")
 
 
-def check_utilization(report, design, masters, settings, label):
+def check_utilization(report, design, masters, label):
     left, bottom, right, top = core_box(design)
     core = (right - left) * (top - bottom)
     area = 0.0
@@ -199,9 +282,9 @@ def check_utilization(report, design, masters, settings, label):
     if missing:
         raise Unreadable(f"no LEF for {sorted(missing)[:5]}")
     share = area / core
-    target = float(settings["target_utilization"])
-    report.check(f"utilization ({label})", abs(share - target) <= 0.01,
-                 f"{100 * share:.2f}% of a {core:.1f} um2 core, target {100 * target:.0f} +- 1 point")
+    report.check(f"utilization ({label})", abs(share - UTILIZATION) <= UTILIZATION_BAND,
+                 f"{100 * share:.2f}% of a {core:.1f} um2 core, target {100 * UTILIZATION:.0f} "
+                 f"+- {100 * UTILIZATION_BAND:.0f} point")
     return share
 
 
@@ -251,11 +334,9 @@ def check_macros(report, design, masters, settings):
                  f"{len(intruders)} cells within {halo} um of a macro" + (f", such as {intruders[0]}" if intruders else ""))
 
 
-def check_pins(report, design, settings, layers):
+def check_pins(report, design, layers):
     x0, y0, x1, y1 = design["die"]
-    chains = int(settings["scan_chain_count"])
-    sides = {"west": settings["west_ports"].split(), "east": settings["east_ports"].split(),
-             "north": settings["north_ports"].split() + [settings["scan_in_port"] + "[[]*", settings["scan_out_port"] + "[[]*"]}
+    sides = SIDES
     tolerance = 1.0
     faults = []
     counted = 0
@@ -265,7 +346,7 @@ def check_pins(report, design, settings, layers):
         counted += 1
         wanted = [side for side, patterns in sides.items() if matches(name, patterns)]
         if len(wanted) != 1:
-            faults.append(f"{plain(name)} has {len(wanted)} sides in the settings")
+            faults.append(f"{plain(name)} has {len(wanted)} sides in the specification")
             continue
         if pin["place"] is None:
             faults.append(f"{plain(name)} unplaced")
@@ -357,14 +438,14 @@ def check_chains(report, design, masters, settings):
             queue = following
         return found
 
-    count = int(settings["scan_chain_count"])
+    count = CHAINS
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
     seen = set()
     lengths = []
     faults = []
     for index in range(count):
-        start = pin_net.get(f"{settings['scan_in_port']}[{index}]")
-        end = pin_net.get(f"{settings['scan_out_port']}[{index}]")
+        start = pin_net.get(f"{SCAN_PORTS['scan_in_port']}[{index}]")
+        end = pin_net.get(f"{SCAN_PORTS['scan_out_port']}[{index}]")
         if start is None or end is None:
             faults.append(f"chain {index} has no scan ports")
             lengths.append(0)
@@ -413,7 +494,7 @@ def check_chains(report, design, masters, settings):
     if kept_out:
         faults.append(f"{plain(kept_out[0])} is in a chain")
     shortest, longest = min(lengths), max(lengths)
-    balanced = shortest > 0 and longest <= (1.0 + float(settings["scan_balance"])) * shortest
+    balanced = shortest > 0 and longest <= (1.0 + CHAIN_BALANCE) * shortest
     if not balanced:
         faults.append(f"longest {longest} against shortest {shortest}")
     report.check("scan chains", not faults,
@@ -453,11 +534,12 @@ def main():
             design["top_layer"] = limits["routing"]["top_layer"]
             designs[label] = design
 
-        check_outline(report, designs["floorplan"], settings)
-        check_utilization(report, designs["floorplan"], masters, settings, "scan inserted, taps excluded")
+        check_settings(report, settings)
+        check_outline(report, designs["floorplan"])
+        check_utilization(report, designs["floorplan"], masters, "scan inserted, taps excluded")
         check_scan_inserted(report, designs["floorplan"], settings)
         check_macros(report, designs["placed"], masters, settings)
-        check_pins(report, designs["placed"], settings, layers)
+        check_pins(report, designs["placed"], layers)
         check_layers(report, designs["placed"], settings, layers, limits)
         check_chains(report, designs["placed"], masters, settings)
     except (Unreadable, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
