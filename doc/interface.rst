@@ -151,7 +151,9 @@ The early-response bound is the following. BVALID of an early or errored write
 is high no later than 6 clk_core cycles after the cycle in which its last W
 beat was handshaken, provided that all of these hold:
 
-* its AW was handshaken in the same cycle as that beat or earlier,
+* its AW was handshaken in the same cycle as its first W beat or earlier,
+* at most 31 other writes are outstanding (AW handshaken, response not yet
+  taken) when its AW is handshaken,
 * no older response of the same ID is outstanding,
 * no other response waits for the B channel, and BVALID is low or BREADY high
   in every cycle from the handshake on,
@@ -202,11 +204,12 @@ Bits       Field
 ``rc_credit`` is sampled at every clk_core edge, and each cycle in which it is
 high returns one line. The design counts lines in flight, up at each
 ``rc_sop`` and down at each returned line, and a credit returned while no line
-is in flight is ignored. A line starts only while the count is below the
-CREDITS register. A credit returned in cycle c lets a line that waits only for
-that credit start with ``rc_sop`` in cycle c+4 at the latest. With CREDITS at
-16, the link stays at one line every two cycles when the partner returns each
-credit within 28 cycles of the cycle of its line's ``rc_sop``.
+is in flight is ignored. A credit in the cycle of an ``rc_sop`` counts after
+it. A line starts only while the count is below the CREDITS register. A credit
+returned in cycle c lets a line that waits only for that credit start with
+``rc_sop`` in cycle c+4 at the latest. With CREDITS at 16, the link stays at
+one line every two cycles when the partner returns each credit within 28
+cycles of the cycle of its line's ``rc_sop``.
 
 3.4 Lines
 ---------
@@ -235,7 +238,8 @@ waited in the ingress stages. The line's ``rc_sop`` comes no later than
 16 x T + 24 cycles after its first beat was handshaken, when no line waits
 ahead of it and a credit is free. Whether a beat between these bounds merges
 is free. With T at 0 a gathering line takes only its first beat, except that
-the beat directly behind it may also merge.
+the next W beat may also merge. While lines that timed out earlier wait to
+close, one per cycle, a line can take further beats.
 
 3.5 Order of lines
 ------------------
@@ -282,12 +286,12 @@ read and write, RO is read only, and RC is read, with a write of any value
 clearing the register to 0 (a read does not change it). Bits not listed read 0
 and ignore writes. The table gives the map.
 
-=============  ==============  ======  =====  =====  ==================================================
+=============  ==============  ======  =====  =====  ========================================================================
 Offset         Name            Access  Bits   Reset  Function
-=============  ==============  ======  =====  =====  ==================================================
+=============  ==============  ======  =====  =====  ========================================================================
 0x000          CREDITS         RW      5:0    16     line credit limit (section 3.3)
 0x004          GATHER_TIMEOUT  RW      7:0    16     gather timeout in ticks of 16 cycles (section 3.4)
-0x008          STATUS          RO      6:0    0      lines in flight
+0x008          STATUS          RO      6:0    0      lines in flight (section 3.3), a returned line taken off one cycle late
 0x008          STATUS          RO      13:8   0      lines in slots, 0 to 44
 0x008          STATUS          RO      16     1      core datapath idle
 0x010          AW_COUNT        RC      31:0   0      AW handshakes, errored writes included
@@ -306,7 +310,7 @@ Offset         Name            Access  Bits   Reset  Function
 0x110 + 0x20n  ATTR            RW      13:8   0      EP_BASE, first endpoint of the region
 0x110 + 0x20n  ATTR            RW      18:16  0      EP_BITS, address bits that select the endpoint
 0x110 + 0x20n  ATTR            RW      29:24  0      EP_SHIFT, lowest of those address bits
-=============  ==============  ======  =====  =====  ==================================================
+=============  ==============  ======  =====  =====  ========================================================================
 
 Region n, from 0 to 15, occupies 0x100 + 0x20n to 0x11C + 0x20n. Every other
 offset is unmapped, among them 0x00C, 0x028 to 0x0FC, 0x114 + 0x20n to
@@ -352,10 +356,10 @@ bit 16 is 1, which it is only once no write and no line is held in the block.
 -----------------------
 
 The counters are 32 bits wide and wrap. A read returns a value that lies
-between the count at the transfer's address phase and the count at its
-completion, and STATUS is sampled in the same way. A clearing write may count
-the events between its address phase and its completion before or after the
-clear, and counts every later event from 0.
+between the count at the edge that ends the transfer's address phase and the
+count at its completion, and STATUS is sampled in the same way. A clearing
+write may count the events between its address phase and its completion before
+or after the clear, and counts every later event from 0.
 
 STATUS bit 16 is 1 when no AW or W beat is held in the ingress stages, no slot
 is valid, the close queue and the descriptor queue are empty, no line is being
@@ -375,7 +379,8 @@ same cycle is free.
 Each of ``rst_core_n`` and ``hresetn`` must be held low for at least the
 minimum length of the Sundew-OMB specification (section 11.2), 12 clk_core
 cycles and 4 hclk cycles, which 11 ns meets. Both clocks run during either
-reset. The table gives what the ports do during and after each reset.
+reset. hclk may stop between transfers while neither reset is asserted. The
+table gives what the ports do during and after each reset.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +396,8 @@ reset. The table gives what the ports do during and after each reset.
    * - core, after
      - ``mesh_awready`` and ``mesh_wready`` rise no later than 7 clk_core
        cycles after ``rst_core_n`` rises, and an AW or W presented at once is
-       taken then. An AHB transfer whose address phase comes within 5 hclk
-       cycles after ``rst_core_n`` rises gets either ERROR or its normal
+       taken then. An AHB transfer whose address phase ends no later than 5
+       hclk cycles after ``rst_core_n`` rises gets either ERROR or its normal
        response. Later transfers complete normally.
    * - AHB, during
      - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and transfers are ignored.
@@ -558,4 +563,5 @@ resource, or states that their order is free.
      - An errored write opens no line, closes no line and counts in
        AW_COUNT, BEAT_COUNT and ERROR_COUNT.
    * - W before AW
-     - The beat waits for its AW. The early-response bound does not apply.
+     - The beat waits for its AW. The early-response bound does not apply to
+       that write.

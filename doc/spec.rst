@@ -160,12 +160,14 @@ close queue handshake to ``rc_sop``            6 cycles
 first beat handshake to ``rc_sop``, timeout    16T + 12 cycles, 16T + 11 with     3.4
                                                the AW ahead
 AHB transfer, handshake idle                   5 wait states                      4
-AHB transfer directly after another            6 wait states                      4
+AHB transfer directly after another            6 or 7 wait states                 4
 =============================================  =================================  ==========
 
 T is the GATHER_TIMEOUT register, and the timeout figure holds when no line
 waits ahead and a credit is free. A transfer directly after another waits
-until the four-phase handshake of the one ahead has returned to idle.
+until the four-phase handshake of the one ahead has returned to idle, which
+crosses the clocks, so its wait states depend on the phase of hclk to
+clk_core.
 
 4 Memories
 ==========
@@ -323,8 +325,9 @@ by later merges, so a line that keeps being rewritten still leaves. The slot
 asks to close when its age is at least GATHER_TIMEOUT. At most one timeout
 close is made per cycle, for the lowest index among the slots that ask, so
 every one is counted. A GATHER_TIMEOUT of 0 closes each gathering line in the
-cycle after it opens. The bounds that the testbench checks are given in the
-Sundew-OMB interface (section 3.4).
+cycle after it opens, when no other line is waiting for its timeout close. The
+bounds that the testbench checks are given in the Sundew-OMB interface
+(section 3.4).
 
 5.6 Candidates
 --------------
@@ -415,8 +418,10 @@ descriptor to send and down at each credit pulse, which is registered at the
 edge first. A line starts only while that count is below the CREDITS register.
 The count includes the lines between their start and ``rc_sop``, so no line is
 sent beyond the limit, and CREDITS may be changed at any time without
-overrunning the receiver. The header layout, the beat format and the credit
-timing are given in the Sundew-OMB interface (section 3).
+overrunning the receiver. This count of started lines is the credit check's
+own. STATUS bits 6:0 show the lines in flight of the Sundew-OMB interface
+(section 3.3), counted at ``rc_sop``. The header layout, the beat format and
+the credit timing are given in the Sundew-OMB interface (section 3).
 
 9 Registers
 ===========
