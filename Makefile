@@ -171,6 +171,8 @@ layout-check: $(FINAL_DEF) $(LAYOUT_DIR)/2_scan_insert.def
 	  echo "the layout check passed its bad case"; exit 1; fi
 	$(FLOORPLAN_SETTINGS_CASES) --out $(CHECK_DIR)/layout_settings_cases -- \
 	  $(FLOORPLAN_CHECK_TOOL) --floorplan $(FLOORPLAN_BAD_DEF) --placed $(FLOORPLAN_BAD_DEF)
+	$(FLOORPLAN_GRADE_CASES) --out $(CHECK_DIR)/layout_grade_settings_cases -- \
+	  $(FLOORPLAN_CHECK_TOOL) --settings flow/settings.tcl --floorplan $(FLOORPLAN_BAD_DEF) --placed $(FLOORPLAN_BAD_DEF)
 	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/2_scan_insert.def --placed $(FINAL_DEF) | tee $(CHECK_DIR)/layout.txt
 
 # Scan chains of the routed netlist

@@ -171,10 +171,17 @@ picture: $(LAYOUT_PICTURE)
 # of settings that moves a target.
 FLOORPLAN_CHECK_TOOL = $(PYTHON) scripts/check_floorplan.py \
                    --limits signoff/$(TOP).limits.toml --lef-dir $(PLATFORM_DIR)/lef
-FLOORPLAN_CHECK  = $(FLOORPLAN_CHECK_TOOL) --settings flow/settings.tcl
+# A speed grade's settings are read after release 1.0's, as the flow reads them.
+FLOORPLAN_CHECK  = $(if $(LAYOUT_REFERENCE_DEF),env LAYOUT_REFERENCE_DEF='$(LAYOUT_REFERENCE_DEF)') \
+                   $(FLOORPLAN_CHECK_TOOL) --settings flow/settings.tcl \
+                   $(if $(LAYOUT_GRADE_SETTINGS),--settings $(LAYOUT_GRADE_SETTINGS))
 FLOORPLAN_BAD_DEF := tests/cases/check_floorplan_bad.def
 FLOORPLAN_SETTINGS_CASES = $(PYTHON) scripts/check_floorplan_cases.py \
                    --cases tests/cases/check_floorplan_settings.tsv --settings flow/settings.tcl
+# A speed grade's own settings, each case read after release 1.0's
+FLOORPLAN_GRADE_CASES = $(if $(LAYOUT_GRADE_SETTINGS),env LAYOUT_REFERENCE_DEF='$(LAYOUT_REFERENCE_DEF)' \
+                   $(PYTHON) scripts/check_floorplan_cases.py --cases tests/cases/check_floorplan_grade_settings.tsv \
+                   --settings $(LAYOUT_GRADE_SETTINGS),true)
 
 floorplan-check: $(PLACED_DEF) $(LAYOUT_DIR)/2_scan_insert.def
 	@if $(FLOORPLAN_CHECK) --floorplan $(FLOORPLAN_BAD_DEF) \
@@ -183,6 +190,8 @@ floorplan-check: $(PLACED_DEF) $(LAYOUT_DIR)/2_scan_insert.def
 	@echo "floorplan check fails its bad case: $$(tail -1 $(LAYOUT_REPORTS)/floorplan_check_bad.txt)"
 	$(FLOORPLAN_SETTINGS_CASES) --out $(LAYOUT_REPORTS)/floorplan_settings_cases -- \
 	  $(FLOORPLAN_CHECK_TOOL) --floorplan $(FLOORPLAN_BAD_DEF) --placed $(FLOORPLAN_BAD_DEF)
+	$(FLOORPLAN_GRADE_CASES) --out $(LAYOUT_REPORTS)/floorplan_grade_settings_cases -- \
+	  $(FLOORPLAN_CHECK_TOOL) --settings flow/settings.tcl --floorplan $(FLOORPLAN_BAD_DEF) --placed $(FLOORPLAN_BAD_DEF)
 	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/2_scan_insert.def --placed $(PLACED_DEF)
 
 # --------------------------------------------------------------

@@ -7,6 +7,7 @@ import argparse
 import fnmatch
 import pathlib
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -49,17 +50,44 @@ class Unreadable(Exception):
     pass
 
 
-def read_settings(path):
+# The settings are sourced by Tcl in the order given, as the flow's set-up
+# sources release 1.0's and then a speed grade's, in the caller's
+# environment; each variable they set is printed on a line of its own.
+SETTINGS_DUMP = r"""
+set before [info globals]
+foreach path $argv {
+  source $path
+}
+foreach name [lsort [info globals]] {
+  if {$name in $before || $name in {before path} || [array exists ::$name]} continue
+  set value [set ::$name]
+  if {[string first "\n" $value] >= 0} {
+    error "setting $name holds a line break"
+  }
+  puts "$name\t$value"
+}
+"""
+
+
+def read_settings(paths):
+    for path in paths:
+        if not path.is_file():
+            raise Unreadable(f"no settings file {path}")
+    try:
+        result = subprocess.run(["tclsh", "/dev/stdin", *map(str, paths)], input=SETTINGS_DUMP,
+                                capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Unreadable(f"tclsh could not read the settings: {error}")
+    if result.returncode != 0:
+        raise Unreadable(f"tclsh could not read the settings: {(result.stderr.strip().splitlines() or ['no message'])[0]}")
     values = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        text = line.strip()
-        if not text or text.startswith("#"):
-            continue
-        match = re.fullmatch(r"set\s+(\w+)\s+(\{.*\}|\S+)", text)
-        if not match:
-            raise Unreadable(f"{path}:{number}: cannot read '{text}'")
-        value = match.group(2)
-        values[match.group(1)] = value[1:-1] if value.startswith("{") else value
+    for line in result.stdout.splitlines():
+        name, tab, value = line.partition("\t")
+        if not tab:
+            raise Unreadable(f"cannot read the settings line '{line}'")
+        values[name] = value
+    if not values:
+        raise Unreadable("the settings set nothing")
     return values
 
 
@@ -508,7 +536,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", type=pathlib.Path, required=True, help="DEF after scan insertion")
     parser.add_argument("--placed", type=pathlib.Path, required=True, help="DEF after stitching and placement")
-    parser.add_argument("--settings", type=pathlib.Path, required=True)
+    parser.add_argument("--settings", type=pathlib.Path, action="append", required=True,
+                        help="settings files, each read after the one before, as the flow reads them")
     parser.add_argument("--limits", type=pathlib.Path, required=True)
     parser.add_argument("--lef-dir", type=pathlib.Path, required=True)
     arguments = parser.parse_args()
