@@ -541,3 +541,46 @@ hand-off views are release 2.0.1's. The table identifies the release.
 
 The grade's bench patches and ``grade/design.json`` are those of release
 2.0.1. The open items of release 2.0.1 stand.
+
+10 Release 2.0.3
+================
+
+Release 2.0.3 rebuilds releases 1.0, 1.1 and 2.0 after two changes of
+the flow's guards, and signs them off again. Nothing changes for the
+chip: the three final layouts are byte for byte those of release 2.0.2,
+and the RTL, the bench, the constraints and the hand-off views are
+unchanged. The table identifies the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Level names in sign-off
+     - ``sundew_omb``, ``sundew_omb_eco1`` and ``sundew_omb_1200``
+   * - Release
+     - 2.0.3; the hand-off views keep the names of releases 1.0, 1.1 and
+       2.0
+   * - Commit and run
+     - 9040e1c, run 21, ``make signoff`` from a clean checkout of that
+       commit, which built and signed off all three releases
+   * - Sign-off result
+     - SIGNOFF PASS at all three levels: 29 checks passed for release
+       1.0 and 30 for releases 1.1 and 2.0, the rest not applicable
+   * - What changed
+     - release 1.0's clock root buffers are chosen among LVT and RVT
+       buffers only (Sundew-OMB specification, section 14), as the
+       grade's were; the floorplan check compares the layout and the
+       flow's settings with the specification's outline, utilization, pin
+       edges, chains, macro halo and clock buffer thresholds
+   * - Final DEF MD5
+     - c5f29d63b0c4438532b82c768e9ede48 (1.0),
+       3bab3f36b3fd412b9c86f02277f5a8e5 (1.1),
+       d44558d5f901b72993fb420de944109c (2.0), those of release 2.0.2
+
+The SLVT entries never won at release 1.0's clock root: its netlist has
+no SLVT clock buffer, and the root buffer stays BUFx8_ASAP7_75t_R. On
+the machine of run 21, slower than run 20's, every timing audit but the
+grade's shift audit took more than half of its time-out (51% to 61%),
+though each ended within it. The open items of release 2.0.2 stand.

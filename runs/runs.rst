@@ -282,3 +282,16 @@ for the maps, from sign-off's workload power of run 18.
      - 0
      - 0
      - 9,563 (1.0), 9,829 (1.1), 9,554 (2.0)
+   * - 21
+     - 9040e1c
+     - releases 1.0, 1.1 and 2.0.3, make signoff from a clean checkout
+       after the floorplan check and release 1.0's clock root buffers were
+       held to the specification; final DEFs byte for byte run 20's,
+       SIGNOFF PASS at all three levels; the audits took 49% to 61% of
+       their time-outs on a slower machine
+     - +34.6 (1.0), +28.7 (1.1), +37.5 (2.0)
+     - 0
+     - +5.9 (1.0), +12.0 (1.1), +13.4 (2.0), both modes (FF)
+     - 0
+     - 0
+     - 9,563 (1.0), 9,829 (1.1), 9,554 (2.0)
