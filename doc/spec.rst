@@ -795,14 +795,13 @@ buffers in the channels. The path from W3 to the macros has several hundred
 picoseconds of setup slack to give.
 
 The tree spreads its registers over about 40 ps, most of them behind clock
-gates whose branches are one level deeper than the rest, so the window of
-50 ps is shared between the earliest port register and the latest register.
-The root buffers, LVT or RVT like every clock buffer, are chosen to leave
-the same room at both ends, with the
-floor set 5 ps above 300 ps on the placement estimate because the port
-registers came out up to 5 ps earlier once routed. Each register file's
-clock is taken from the tree through a buffer at the tap, so that the tap
-adds one input and no long wire to the registers below it.
+gates whose branches are one level deeper than the rest, so the window of 50
+ps is shared between the earliest port register and the latest register. The
+root buffers, LVT or RVT like every clock buffer, are chosen to leave the same
+room at both ends, with the floor set 5 ps above 300 ps on the placement
+estimate because the port registers came out up to 5 ps earlier once routed.
+Each register file's clock is taken from the tree through a buffer at the tap,
+so that the tap adds one input and no long wire to the registers below it.
 
 Hold is repaired on the routed design to 8 ps at every corner and mode,
 because the kit has one set of RC rules and sign-off's extraction read up

@@ -201,8 +201,31 @@ at 1,018 s against 549 s, its gate runs at 1,515 s against 900 s and its
 rule check at 1,053 s against 680 s; of its 23 timed checks, 17 ended
 1.5 to 2.1 times as late as in run 20.
 Release 1.0's two audits started together at 354 and 356 s, where run 20
-started them 439 s apart. The audits' own cost on this machine, with the
-timing group alone, was not measured.
+started them 439 s apart.
+
+After the run, the timing group of releases 1.0 and 1.1 was run alone on
+the clone's final layouts, the two side by side at ``-j 4`` as in run 19
+(13:01 to 13:39 UTC), each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/<level>.toml -j 4 --only timing --out <scratch>/t21_<level>
+
+   == sundew_omb: PARTIAL, checks from 13:01:31 UTC, report at 2244 s
+      audit func/SS   starts     503 s, ends    2241 s,  29.0 min of a 60-min time-out (48%)
+      audit shift/SS  starts     505 s, ends    2173 s,  27.8 min of a 60-min time-out (46%)
+   == sundew_omb_eco1: PARTIAL, checks from 13:01:32 UTC, report at 2211 s
+      audit func/SS   starts     502 s, ends    2208 s,  28.4 min of a 60-min time-out (47%)
+      audit shift/SS  starts     504 s, ends    2169 s,  27.7 min of a 60-min time-out (46%)
+   PASS: 2 folders, 0 problems
+
+Each passed its 8 timing checks with run 20's setup and hold. Alone, the
+audits of func at SS took 29.0 and 28.4 min, against 19.9 and 19.8 min in
+run 19 on run 18's machine: their own cost here is about 1.45 times that,
+just under half of the 60-min time-out, and beside the other checks at
+``-j 8`` they took 30.8 and 36.6 min. The grade's timing group was not
+run alone on this machine; at the same ratio its audit would take about
+56 min of its 120.
 
 Each check's end, in seconds from the start of its level's checks:
 
@@ -247,7 +270,11 @@ Each check's end, in seconds from the start of its level's checks:
 6 Open
 ======
 
-``make signoff-times`` fails on this run: on this machine the timing
-audits take more than half of their time-outs, which left 29.2 min (1.0), 23.4 min (1.1) and
-53.5 min (grade) to the time-outs of their func audits. Nothing of the sign-off is open: ``signoff/pending`` has
-no rows. The open items of release 2.0.2 stand (run 20, section 5).
+``make signoff-times`` fails on this run: on this machine five of the six
+timing audits took more than half of their time-outs beside the other
+checks, which left 29.2 min (1.0), 23.4 min (1.1) and 53.5 min (grade)
+to the time-outs of their func audits. Alone, release 1.0's and 1.1's
+audits took just under half (48% and 47%), so on this machine the
+margin to a time-out rests on the audits' own cost, not on the other
+checks beside them. Nothing of the sign-off is open: ``signoff/pending``
+has no rows. The open items of release 2.0.2 stand (run 20, section 5).
