@@ -160,7 +160,9 @@ close queue handshake to ``rc_sop``            6 cycles
 first beat handshake to ``rc_sop``, timeout    16T + 12 cycles, 16T + 11 with     3.4
                                                the AW ahead
 AHB transfer, handshake idle                   5 wait states                      4
-AHB transfer directly after another            6 or 7 wait states                 4
+AHB transfer directly after another            6 or 7 wait states, 5 or 6         4
+                                               when the transfer ahead ended
+                                               with ERROR
 =============================================  =================================  ==========
 
 T is the GATHER_TIMEOUT register, and the timeout figure holds when no line
